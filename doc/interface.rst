@@ -1,0 +1,201 @@
+===================================
+Materon-PCS interface description
+===================================
+
+The tile has one flat level, ``materon_pcs``. Every input is driven by
+BUFx4_ASAP7_75t_R and every output is loaded with 10 fF. Budgets other than
+the west count from the mean clock arrival at the port registers, and the
+minimum input and output delays are 0.
+
+Ports
+=====
+
+========================= ===== ========= ======== =============================================
+Port                      Dir   Clock     Edge     Function
+========================= ===== ========= ======== =============================================
+rx_clk0                   in              west     SerDes lane 0 clock, 830 MHz (A), 415 MHz (B)
+rx0_data[63:0]            in    rx_clk0   west     SerDes lane 0 word, bit 0 first in time
+rx0_valid                 in    rx_clk0   west     rx0_data holds a word
+rst_rx0_n                 in    async     west     lane 0 reset, active low
+rx_clk1                   in              west     SerDes lane 1 clock
+rx1_data[63:0]            in    rx_clk1   west     SerDes lane 1 word
+rx1_valid                 in    rx_clk1   west     rx1_data holds a word
+rst_rx1_n                 in    async     west     lane 1 reset, active low
+clk_a                     in              east     core clock in rate A, 1.125 GHz
+clk_b                     in              east     core clock in rate B, 750 MHz
+clk_fab                   in              east     fabric clock, 1.2 GHz
+scan_clk                  in              east     scan shift clock, 200 MHz
+rst_core_n                in    async     east     core reset, active low
+rst_fab_n                 in    async     east     fabric reset, active low
+test_mode                 in    static    east     1 puts every clock on scan_clk
+scan_en                   in    scan_clk  east     1 shifts the scan chains
+scan_in[15:0]             in    scan_clk  east     scan chain inputs
+scan_out[15:0]            out   scan_clk  east     scan chain outputs
+mac_block0[65:0]          out   clk_fab   east     first 66b block, sync header in bits 1:0
+mac_block1[65:0]          out   clk_fab   east     second 66b block
+mac_subport               out   clk_fab   east     sub-port of both blocks
+mac_valid                 out   clk_fab   east     both blocks are valid
+pbus_in[575:0]            in    clk_fab   north    packet-buffer bus from the tile above
+pbus_out[575:0]           out   clk_fab   south    pbus_in two cycles later
+ring_in_data[15:0]        in    clk_fab   north    management ring word
+ring_in_sop               in    clk_fab   north    first word of a packet
+ring_in_valid             in    clk_fab   north    the ring word is valid
+ring_out_data[15:0]       out   clk_fab   south    ring word to the next tile
+ring_out_sop              out   clk_fab   south    first word of a packet
+ring_out_valid            out   clk_fab   south    the ring word is valid
+========================= ===== ========= ======== =============================================
+
+=============== =========================================================
+Ports           Timing budget
+=============== =========================================================
+rx0_*, rx1_*    input 45% of the rx period, against the rx_clk pin
+mac_*           output 330 ps
+pbus_in         input 450 ps
+pbus_out        output 420 ps
+ring_in_*       input 375 ps
+ring_out_*      output 375 ps
+=============== =========================================================
+
+rx_valid may be low in any cycle. A word with rx_valid low is ignored. mac_valid
+is high for exactly the cycles in which the MAC FIFO is read, and both blocks
+then belong to the sub-port that mac_subport gives (always 0 outside 2x50G).
+The blocks of each sub-port leave in line order. In 2x50G the order between
+the two sub-ports is the order in which their codewords finish decoding.
+
+pbus_out equals pbus_in two clk_fab cycles earlier, in every cycle and in
+every reset. scan_out is driven by the scan chains, which exist only in the
+netlist after scan insertion, and the RTL ties it low.
+
+Management ring
+===============
+
+Packets
+-------
+
+A packet is three valid words in consecutive cycles, ring_in_sop high on the
+first.
+
+==== ===========================================================
+Word Contents
+==== ===========================================================
+0    bits 15:14 operation, 13:8 register address, 7:0 hop count
+1    data bits 31:16
+2    data bits 15:0
+==== ===========================================================
+
+============ ======================================================
+Operation    Meaning
+============ ======================================================
+0            read request
+1            write request
+2            done: executed, data holds the read value or the write data
+3            error: not executed, data is zero
+============ ======================================================
+
+Every ring word leaves the tile exactly four clk_fab cycles after it
+entered, with its sop and valid bits. A request whose hop count is not zero
+leaves with the hop count one lower. A request whose hop count is zero is
+addressed to this tile. The tile executes it and it leaves with operation 2 or
+3 and hop count 0. Packets with operation 2 or 3 pass unchanged.
+
+A valid word with sop starts a packet, and the valid words without sop in
+the next two cycles are its data words. A write is executed when its word 2
+arrives. A read is answered in words 1 and 2 as they leave. A word that is not
+valid leaves as an idle word, with its data and sop as they came and valid
+low. A packet that is cut off, by an invalid word or a new sop before its
+word 2, leaves unchanged and is not executed. A valid word without sop outside
+a packet leaves unchanged.
+
+While rst_fab_n is asserted, and for the cycles of its synchronizer after
+release, the node drives ring_out_valid, ring_out_sop and ring_out_data low
+and ignores the ring input.
+
+Errors
+------
+
+A request ends with operation 3 and zero data when
+
+- its address is not in the register map,
+- it writes a read-only register,
+- it writes MARKER_PERIOD or the port_mode field of CONTROL with a new value
+  while STATUS.quiesced is 0,
+- it writes MARKER_PERIOD with 0 or CONTROL.port_mode with 3,
+- or it reads a counter while the counter mirror is not valid.
+
+A write that ends in an error changes no register.
+
+Registers
+=========
+
+Addresses are 6 bits and registers are 32 bits. Bits not listed read 0 and
+ignore writes.
+
+======= ============== ===== ========================================================
+Address Name           Type  Bits
+======= ============== ===== ========================================================
+0x00    ID             RO    31:0 = 32'h4D50_4353
+0x01    CONTROL        RW    0 quiesce (reset 1), 2:1 port_mode (reset 0)
+0x02    MARKER_PERIOD  RW    10:0 marker period in units of 4 codewords (reset 1024)
+0x03    STATUS         RO    3:0 physical FEC lane locked, 5:4 sub-port aligned,
+                             6 quiesced, 7 clk_b selected, 8 counter mirror valid
+0x10    CORRECTED0     RO    codewords of sub-port 0 with at least one corrected symbol
+0x11    CORRECTED1     RO    the same for sub-port 1
+0x12    UNCORRECTED0   RO    uncorrectable codewords of sub-port 0, aborted ones included
+0x13    UNCORRECTED1   RO    the same for sub-port 1
+0x14    SYMBOL_ERRORS0 RO    corrected symbols on logical FEC lane 0
+0x15    SYMBOL_ERRORS1 RO    corrected symbols on logical FEC lane 1
+0x16    SYMBOL_ERRORS2 RO    corrected symbols on logical FEC lane 2
+0x17    SYMBOL_ERRORS3 RO    corrected symbols on logical FEC lane 3
+======= ============== ===== ========================================================
+
+port_mode is 0 for 1x100G, 1 for 2x50G and 2 for 1x50G, which selects clk_b.
+In 2x50G the symbol error counters of sub-port n are 2n (logical lane 0) and
+2n+1 (logical lane 1). A symbol error counter counts symbols of correctable
+codewords only. All counters are 32 bits, wrap at 2^32, and are cleared by a
+reset of the core. A codeword without errors counts nowhere.
+
+Writes to CONTROL
+-----------------
+
+Setting quiesce asks the core to stop. The deskew groups stop at once (a
+codeword in progress is aborted), the decoder finishes every codeword it
+holds, and STATUS.quiesced rises once the core is idle, within 400 core
+cycles. Clearing quiesce lets the deskew groups wait for the next markers.
+A write that sets quiesce and changes port_mode in one packet is refused
+unless STATUS.quiesced is already 1.
+
+A rate change is a write of CONTROL with quiesce set, a read of STATUS until
+quiesced is 1, a write of the new port_mode with quiesce still set, a read of
+STATUS until bit 7 shows the new clock, and a write that clears quiesce. The
+core clock may stop for up to three cycles of each source while the mux
+switches.
+
+Counter mirror
+--------------
+
+The counters count on the core clock. A handshake copies all eight counters
+into a mirror on clk_fab, over and over, and a counter read returns the
+mirror. Each copy is taken in one core cycle, so the counters in it are from
+the same cycle. A copy is at most 40 clk_fab cycles old when it is read, in
+either rate. A reset of the core clears the mirror and its valid bit, which
+the first copy after the reset sets again. Reads of a counter while the valid
+bit is 0 end in error. A count that arrives in the same cycle as a copy is in
+that copy or the next one, never lost and never counted twice.
+
+Requests that meet
+==================
+
+=========================================== ==================================================
+Case                                        Outcome
+=========================================== ==================================================
+Counter increment and mirror copy together  The copy holds the value before or after, and the
+                                            next copy holds the value after
+Counter read and core reset                 error while the mirror is not valid, else the
+                                            last copy from before the reset
+Write of CONTROL.port_mode while running    error, nothing written
+Ring packet during rst_fab_n                dropped, nothing leaves
+Two FEC lanes report markers of different   the older report is replaced, and the group waits
+periods                                     for a full set of one period
+Both sub-ports offer a beat in one cycle     the deskew alternates between them, starting with
+                                            sub-port 0 after a reset
+=========================================== ==================================================
