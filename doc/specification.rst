@@ -194,8 +194,8 @@ next cycle.
 The group then reads one word from every lane of the group whenever each lane
 has a word and the gearbox has room, and gears the lane words into beats. The
 first codeword after a start is a marker codeword, and every MP-th after it.
-The deskew tags each codeword's first beat with the sub-port and the marker
-flag. It starts a codeword only when the decoder is ready for that sub-port.
+The deskew tags each codeword's first beat with the sub-port, the marker
+flag and a start flag on the first codeword after a start. It starts a codeword only when the decoder is ready for that sub-port.
 Beats of the two sub-ports of 2x50G interleave at beat granularity, and beats
 within one codeword may have gaps.
 
@@ -291,7 +291,10 @@ Transcode (u_transcode)
 
 The unit drops the parity and the pad slots, skips the marker area of a marker
 codeword, turns each 257-bit slot into four 66b blocks, and descrambles the
-payloads with one descrambler state for each sub-port. It delivers up to two
+payloads with one descrambler state for each sub-port. The state of a
+sub-port is cleared at the first codeword after each start of its deskew
+group, so the first 58 payload bits after a start are descrambled against
+zeros and differ from the transmitted bits. The unit delivers up to two
 blocks a cycle, which covers the 80 blocks of a codeword in fewer than the 46
 cycles of its correction. Uncorrectable codewords get sync header 2'b11 on
 every block. Their payloads still pass through the descrambler, so its state

@@ -106,6 +106,7 @@ beat_first           out   first beat of a codeword
 beat_last            out   last beat (beat 45)
 beat_subport         out
 beat_marker          out   with beat_first: marker codeword
+beat_start           out   with beat_first: first codeword after a start
 beat_abort           out   with beat_last: the codeword was aborted
 decoder_ready[1:0]   in    a sub-port may start a codeword this cycle
 result_valid         in    one codeword's decoding result
@@ -140,6 +141,7 @@ queue_valid            out   head of the syndrome queue
 queue_syndromes[299:0] out   S_j in bits 10j+9:10j
 queue_subport          out
 queue_marker           out
+queue_start            out
 queue_abort            out
 queue_base[7:0]        out   buffer address of beat 0
 queue_pop              in
@@ -160,15 +162,21 @@ result_omega[149:0]  out   Omega_i, i = 0 to 14
 result_length[4:0]   out   register length L
 result_subport       out
 result_marker        out
+result_start         out
 result_abort         out
 result_base[7:0]     out
 result_take          in    the search takes the result this cycle
 busy                 out
 ==================== ===== ====================================================
 
-Lambda and Omega may carry a common nonzero scale factor. The error value at
-a root is Omega(X^-1)/Lambda'(X^-1) for that scaled pair, with the derivative
-taken over the odd terms.
+The syndrome polynomial is S(x) = S_0 + S_1 x + ... + S_29 x^29. Lambda(x)
+has its roots at X^-1 for the error locations X = alpha^(543-k) of symbols
+c_k. Omega(x) is Lambda(x) S(x) modulo x^30, truncated to 15 coefficients.
+Lambda and Omega may carry a common nonzero scale factor. With x = X^-1 the
+error value is Omega(x) / Lambda_odd(x), where Lambda_odd(x) is the sum of the
+odd terms Lambda_i x^i, which is Forney's formula for a first root of
+alpha^0. A solver whose own evaluator differs (the RiBM high-order evaluator,
+for example) converts it before its output.
 
 Search and correction (pcs_chien, pcs_correct), core clock
 ==========================================================
@@ -181,6 +189,9 @@ pair.
 ======================== ===== ================================================
 Signal                   Dir   Meaning
 ======================== ===== ================================================
+clk, rst                 in
+two_lane                 in    static, for the lane of each symbol error
+result_* of pcs_kes      in    result_take out
 buffer_rd_en             out
 buffer_rd_addr[7:0]      out
 buffer_rd_data[127:0]    in    two cycles after buffer_rd_en
@@ -191,6 +202,7 @@ out_data[119:0]          out
 out_first, out_last      out
 out_subport              out
 out_marker               out   held for the whole codeword
+out_start                out   held for the whole codeword
 out_uncorrectable        out   held for the whole codeword
 result_valid             out   to the deskew and counters, one cycle a codeword
 result_subport           out
