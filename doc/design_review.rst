@@ -1,0 +1,145 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+and a second set of cases was worked through the plan afterwards. Each
+finding below has the case that fails, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+Findings DR1 to DR11 come from the first review and R1 to R5 from the second.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - 1x100G at line rate: the correction of codeword k and the search of
+       k+1 overlap, and 9 errors late in k with 8 early in k+1 need 17
+       entries in one list.
+     - serious
+     - Separate error lists used in rotation. R5 raised the count to three.
+     - bench run burst
+   * - DR2
+     - At 300 ns of skew the earliest lane's marker word is overwritten
+       8.4 ns after the last lane's marker arrives, and a full flag from the
+       synchronized read pointer loses a word.
+     - serious
+     - Writes never stall. The deskew starts in the cycle after the last
+       report and the budget is derived in the specification (FIFO latency
+       budget), 6.86 ns against 8.4 ns.
+     - bench run skew (1x100G and 2x50G, rx phases swept)
+   * - DR3
+     - A reset of one domain alone leaves the other side of a two-clock FIFO
+       with a stale pointer (MAC FIFO at 40 and 38 shows 90 entries), and
+       rst_fab_n alone changes the configuration under running logic.
+     - serious
+     - Every reset is asserted asynchronously into each domain it reaches
+       and clears both sides of each FIFO it touches. rst_fab_n resets the
+       whole tile. Minimum length 7.3 ns for each reset. The counter mirror
+       replaces the per-read handshake.
+     - bench runs resets and reset_all
+   * - DR4
+     - AND-OR gating skews the clk_a duty cycle by about 10 ps at SS, and a
+       flat netlist has no u_clocks for the switch bench.
+     - serious
+     - NAND-NAND mux with the test input in its output stage, u_clocks kept
+       as a module through synthesis and layout, the 444 ps bound checked at
+       zero delay and the physical duty cycle by STA.
+     - rate-switch bench of u_clocks on RTL and netlist, STA of the mux output
+   * - DR5
+     - A lane that relocks with a one-bit slip leaves every later codeword
+       uncorrectable, because nothing carries lock state to the core.
+     - serious
+     - Lock state and marker reports cross to the core. A lost lock, a lane
+       overflow or three uncorrectable codewords in a row realign the
+       group.
+     - bench run slip
+   * - DR6
+     - Root logic of about 124 ps plus a 260 to 300 ps tree exceeds the
+       350 ps insertion limit.
+     - serious
+     - Root logic budgeted at 80 ps and the tree at 270 ps, the mux in low-Vt
+       cells at the pins, the trunk on upper layers.
+     - first clock tree run, insertion and skew script in every mode
+   * - DR7
+     - A goal fixed at 46 cycles fails S = 10 and 11 and passes a slow S = 16.
+       A run only up to 30% fast may not backlog the decoder.
+     - moderate
+     - The goal is ceil(544/S), 46 at the chosen S = 12. The throughput run
+       feeds the rx clocks exactly 30% fast and is the only run that prints
+       the figures.
+     - bench run throughput
+   * - DR8
+     - The size check with cells = 100000 accepts 150,000 cells.
+     - moderate
+     - None. The limit is a ceiling, and the die is sized from the real scan
+       netlist at 48% utilization.
+     - cell count at the first synthesis
+   * - DR9
+     - Limits rounded the loose way, and clk_a and clk_b had no entry in
+       scan_shift.
+     - minor
+     - Periods rounded down and uncertainties up, clk_a and clk_b listed in
+       scan_shift.
+     - signoff early run and timing in every mode
+   * - DR10
+     - In 2x50G the second of two codewords that finish together waits for
+       the solver and the search, so its buffer half holds more beats.
+     - minor
+     - The bound is recomputed in the specification (112 of 128 beats), and
+       the decoder takes a codeword only when its region has room.
+     - bench run split
+   * - DR11
+     - A miscorrecting Lambda with one root in a pad slot passes the root
+       count test.
+     - minor
+     - A root in a pad slot makes the codeword uncorrectable.
+     - unit test of the search with a pad-slot root
+   * - R1
+     - A realign that falls between lane 0's and lane 1's marker k pairs
+       lane 1's marker k with lane 0's marker k+1, 128 words apart, and both
+       lanes stay locked.
+     - serious
+     - Markers carry a sequence number. A group starts only on a full set of
+       one sequence number, and a newer report replaces an older one. Three
+       uncorrectable codewords in a row also realign.
+     - bench run slip
+   * - R2
+     - rst_fab_n alone clears the configuration within a cycle while the
+       core still decodes with it, and the core clock can switch before the
+       port is quiet.
+     - serious
+     - rst_fab_n also resets the core and both lanes, and the core stays in
+       reset until the mux has settled on clk_a.
+     - bench run resets
+   * - R3
+     - A counter read needs a handshake of about eight fabric cycles on a
+       ring that cannot stall, so a following packet collides with the
+       reply, and a core reset during the read leaves the reply undefined.
+     - serious
+     - The node has a fixed four-cycle delay and answers from a mirror of
+       the counters that a free-running handshake refreshes. Reads while
+       the mirror is not valid end with an error operation.
+     - bench run ring, bench run resets
+   * - R4
+     - The error pattern g(x)/(x - 1) leaves only S_0 nonzero. Lambda ends
+       as a nonzero constant, no root is found, and 30 wrong symbols pass
+       as corrected.
+     - serious
+     - The solver keeps the register length L, and a codeword with L over 15
+       or deg Lambda unequal to L is uncorrectable.
+     - bench run uncorrectable, unit test of the solver
+   * - R5
+     - Backlogged at 46 cycles, codewords N and N+2 share one of two lists,
+       which N needs for 96 cycles while N+2 takes it after 92.
+     - serious
+     - Three error lists in rotation.
+     - bench runs burst and throughput (errors in the first and last beats)
