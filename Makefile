@@ -1,0 +1,55 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NETLIST ?= build/synth/materon_pcs.v
+SDC_FILE ?= flow/constraints/materon_pcs.sdc
+SIGNOFF_CONFIG := signoff/materon_pcs.toml
+MODES := rate_a rate_b
+
+-include tools/synth.mk
+include tools/pnr.mk
+
+.PHONY: floorplan place picture test early equivalence-place check-floorplan check-floorplan-cases ci
+
+floorplan: $(PNR_DIR)/floorplan.odb
+
+place: $(PNR_DIR)/place.odb $(foreach mode,$(MODES),$(PNR_DIR)/place_timing_$(mode).rpt)
+
+picture: $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(PNR_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/floorplan.def --netlist $(PNR_DIR)/place.v
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --placed-def $(PNR_DIR)/place.def
+
+# each case spoils the placed layout and must be caught with its message
+check-floorplan-cases: place
+	@mkdir -p $(PNR_DIR)/cases
+	@for edit in tests/cases/floorplan_*.sed; do \
+	  name=$$(basename $$edit .sed); \
+	  sed -f $$edit $(PNR_DIR)/place.def > $(PNR_DIR)/cases/$$name.def; \
+	  if $(CHECK_FLOORPLAN) --placed-def $(PNR_DIR)/cases/$$name.def > $(PNR_DIR)/cases/$$name.log; then \
+	    echo "$$name: the check passed a spoiled layout"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect $(PNR_DIR)/cases/$$name.log; then \
+	    echo "$$name: the check failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $(PNR_DIR)/cases/$$name.log | head -1)"; \
+	done
+
+equivalence-place: place
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/place.v EQCHECK_DIR=build/eqcheck/place
+
+ci: test place picture equivalence-place early check-floorplan check-floorplan-cases
