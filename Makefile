@@ -50,6 +50,6 @@ check-floorplan-cases: place
 	done
 
 equivalence-place: place
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/place.v EQCHECK_DIR=build/eqcheck/place
+	$(MAKE) equivalence EQCHECK_NETLIST=$(PNR_DIR)/place.v EQCHECK_DIR=build/eqcheck/place
 
 ci: test place picture equivalence-place early check-floorplan check-floorplan-cases
