@@ -59,6 +59,7 @@ ring_out_*      output 375 ps
 rx_valid may be low in any cycle. A word with rx_valid low is ignored. mac_valid
 is high for exactly the cycles in which the MAC FIFO is read, and both blocks
 then belong to the sub-port that mac_subport gives (always 0 outside 2x50G).
+mac_subport is 0 while mac_valid is low.
 The blocks of each sub-port leave in line order. In 2x50G the order between
 the two sub-ports is the order in which their codewords finish decoding.
 
