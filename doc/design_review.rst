@@ -94,8 +94,10 @@ Findings
      - In 2x50G the second of two codewords that finish together waits for
        the solver and the search, so its buffer half holds more beats.
      - minor
-     - The bound is recomputed in the specification (112 of 128 beats), and
-       the decoder takes a codeword only when its region has room.
+     - The bound is recomputed with the real depths in the specification.
+       Halves released at the end of a read held the deskew back by up to 24
+       beats at line rate (decoder unit test), so both sub-ports now share
+       five segments of 46 beats, released when the correction read starts.
      - bench run split
    * - DR11
      - A miscorrecting Lambda with one root in a pad slot passes the root

@@ -332,21 +332,30 @@ Codeword buffer
 ===============
 
 The buffer is four two-port 128x64 register files, two wide and two deep, 256
-beats of 128 bits on the core clock. A beat is written by the syndrome unit
-and stays until the correction read. In the 4-lane format the buffer is one
-circular buffer, and in 2x50G each sub-port owns one half of 128 beats.
+beats of 128 bits on the core clock. It is used as five segments of 46 beats
+(beats 0 to 229), shared by both sub-ports in every format. A codeword takes a
+free segment when its first beat is written and gives it back when its correction
+read starts, because that read stays at least one cycle ahead of any write of
+a new codeword into the segment. The decoder is ready for a codeword only when a
+segment is free and the syndrome queue will have an entry for it, so the buffer
+never overflows.
 
-With the decoder backlogged in 1x100G the stages run in step at one codeword
-every B cycles. A beat written in cycle b of its codeword is read in cycle
-b + B + 2 (syndrome tail) + 34 (solver) + B (search) + 4, that is about
-3B + 40 = 178 cycles later, so the buffer holds at most 178 + B = 224 beats,
-below 256. In 2x50G with both sub-ports finishing together at line rate, the
-second sub-port waits one solver run and one search, 34 + 46 cycles, and its
-half then holds at most 46 + 2 + 34 + 80 + 4 = 166 cycles of its beats
-arriving every 2.54 cycles, that is 66 beats, plus the 46 beats of the
-following codeword, 112 beats against 128. The decoder never overflows the
-buffer, because it is ready for a codeword only when the buffer has room for
-all B beats.
+A segment is held from the first beat of its codeword to the start of its
+correction read. The stages after the last beat take 2 cycles (syndrome tail),
+34 (solver), then 49 from the search taking the solver's result to the list
+being ready, so the read starts 85 cycles after the last beat when nothing
+waits. Backlogged in 1x100G a codeword enters in 46 cycles and starts every
+46, so a segment is held for 131 cycles and at most three segments are in use. In
+2x50G at line rate each sub-port starts a codeword every 115.2 cycles and a
+codeword enters in 115 cycles. The sub-port that waits for the other's solver
+run and search (34 + 46 cycles) holds a segment for at most 115 + 85 + 80 = 280
+cycles, so three segments, while the other holds a segment for at most 200 cycles,
+so two. The worst case is all five segments in use and none short.
+
+Halves of 128 beats, one for each sub-port, were the first plan. With a half
+released only at the end of its read, a sub-port's third codeword then waited
+up to 135 cycles for its first to be released, against a codeword interval of
+115.2 cycles at the line, and the deskew fell behind by up to 24 beats.
 
 Memories
 ========
@@ -355,7 +364,7 @@ Memories
 Memory          Macro              Count Write clock Read clock Depth check
 =============== ================== ===== =========== ========== ==========================
 Lane FIFO       fakeregfile_128x64 4     rx_clk      core       308 ns at 26.5625 Gb/s
-Codeword buffer fakeregfile_128x64 4     core        core       224 beats of 256 used
+Codeword buffer fakeregfile_128x64 4     core        core       five segments of 46 beats
 MAC FIFO        fakeregfile_64x64  3     core        clk_fab    reads outpace writes
 =============== ================== ===== =========== ========== ==========================
 
