@@ -11,13 +11,18 @@ MODES := rate_a rate_b
 -include tools/synth.mk
 include tools/pnr.mk
 
-.PHONY: floorplan place picture test early equivalence-place check-floorplan check-floorplan-cases ci
+.PHONY: floorplan place picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases ci
 
 floorplan: $(PNR_DIR)/floorplan.odb
 
 place: $(PNR_DIR)/place.odb $(foreach mode,$(MODES),$(PNR_DIR)/place_timing_$(mode).rpt)
 
 picture: $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png
+
+# the small picture of the README, made by scripts/layout_picture.tcl
+readme-picture: $(PNR_DIR)/place.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/place.png IMAGE_WIDTH=600 FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \

@@ -8,8 +8,21 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+set options {}
+lappend options -display_option {Nets/Power false}
+lappend options -display_option {Nets/Ground false}
+
+# a small picture draws no single cells, so it shows their density in 2 um bins
+if {$width < 1000} {
+  gui::set_heatmap Placement ShowLegend 0
+  gui::set_heatmap Placement GridX 2
+  gui::set_heatmap Placement GridY 2
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+
 # cells, macros and pins, without supply wires
-save_image -width 1600 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE)
+save_image -width $width {*}$options $::env(IMAGE)
