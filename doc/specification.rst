@@ -243,9 +243,12 @@ rule, S symbols a beat, with one accumulator set for each sub-port. It writes
 each beat into the codeword buffer in the same cycle that it takes it. When
 the last beat of a codeword has been taken, the syndromes, the sub-port, the
 marker and abort flags and the codeword's buffer address enter the two-entry
-syndrome queue of the key-equation solver. The decoder is ready for a sub-port
-when its buffer half (2x50G) or the buffer (4-lane format) has room for a
-whole codeword and the queue has a free entry.
+syndrome queue of the key-equation solver. The decoder is ready for a new
+codeword when a buffer segment is free and at most two codewords are in
+progress or queued. A third codeword may start while two wait, because it
+ends at least 45 cycles after its first beat and the solver takes a queue
+entry within about 35 cycles. A solver slower than one codeword every 46
+cycles would need the limit lowered to two.
 
 Key-equation solver (u_kes)
 ---------------------------
@@ -333,10 +336,13 @@ Codeword buffer
 
 The buffer is four two-port 128x64 register files, two wide and two deep, 256
 beats of 128 bits on the core clock. It is used as five segments of 46 beats
-(beats 0 to 229), shared by both sub-ports in every format. A codeword takes a
-free segment when its first beat is written and gives it back when its correction
-read starts, because that read stays at least one cycle ahead of any write of
-a new codeword into the segment. The decoder is ready for a codeword only when a
+(beats 0 to 229), shared by both sub-ports in every format. A codeword takes the
+lowest free segment (base 46 times its number) when its first beat is
+written, and gives it back in the cycle in which its correction read issues
+beat 0. A new first beat can take the segment in the next cycle, and since
+reads go one a cycle and writes at most one a cycle, every beat is read one
+clock edge before it can be overwritten. Segments come back in the order in
+which codewords finish. The decoder is ready for a codeword only when a
 segment is free and the syndrome queue will have an entry for it, so the buffer
 never overflows.
 

@@ -135,15 +135,15 @@ decoder_ready[1:0]     out
 buffer_wr_en           out
 buffer_wr_addr[7:0]    out
 buffer_wr_data[127:0]  out   beat in bits 119:0, bits 127:120 zero
-buffer_release         in    one codeword's 46 beats are read and free
-buffer_release_subport in
+buffer_release         in    a correction read issues beat 0, its segment is free
+buffer_release_subport in    not used, segments come back in order
 queue_valid            out   head of the syndrome queue
 queue_syndromes[299:0] out   S_j in bits 10j+9:10j
 queue_subport          out
 queue_marker           out
 queue_start            out
 queue_abort            out
-queue_base[7:0]        out   buffer address of beat 0
+queue_base[7:0]        out   buffer address of beat 0, 46 times the segment
 queue_pop              in
 busy                   out   a codeword in progress or queued
 ====================== ===== ==================================================
@@ -194,8 +194,8 @@ two_lane                 in    static, for the lane of each symbol error
 result_* of pcs_kes      in    result_take out
 buffer_rd_en             out
 buffer_rd_addr[7:0]      out
-buffer_rd_data[127:0]    in    two cycles after buffer_rd_en
-buffer_release           out   to the syndrome unit
+buffer_rd_data[127:0]    in    three cycles after buffer_rd_en
+buffer_release           out   to the syndrome unit, with the read of beat 0
 buffer_release_subport   out
 out_valid                out   one corrected beat
 out_data[119:0]          out
@@ -216,7 +216,8 @@ Codeword buffer (pcs_codeword_buffer), core clock
 =================================================
 
 wr_en, wr_addr[7:0], wr_data[127:0], rd_en, rd_addr[7:0], rd_data[127:0]
-(two cycles after rd_en). Addresses 0 to 127 are the first macro pair, 128 to
+(three cycles after rd_en: pin, macro and output registers). Addresses 0 to
+127 are the first macro pair, 128 to
 255 the second.
 
 Transcode (pcs_transcode), core clock
