@@ -151,9 +151,9 @@ Address Name           Type  Bits
 
 port_mode is 0 for 1x100G, 1 for 2x50G and 2 for 1x50G, which selects clk_b.
 In 2x50G the symbol error counters of sub-port n are 2n (logical lane 0) and
-2n+1 (logical lane 1). A symbol error counter counts symbols of correctable
-codewords only. All counters are 32 bits, wrap at 2^32, and are cleared by a
-reset of the core. A codeword without errors counts nowhere.
+2n+1 (logical lane 1). A symbol error counter counts corrected symbols,
+parity symbols included, of correctable codewords only. All counters are 32
+bits, wrap at 2^32, and are cleared by a reset of the core. A codeword without errors counts nowhere.
 
 Writes to CONTROL
 -----------------

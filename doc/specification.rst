@@ -101,7 +101,7 @@ marker area are zero and are ignored on receive.
 Bits        Marker word field
 =========== ==================================================
 47:0        48'hC16A_9E53_B0D7
-49:48       logical FEC lane number
+49:48       logical FEC lane number (0 or 1 within the sub-port in 2x50G)
 55:50       zero
 63:56       marker sequence number, one more than at the last marker, modulo 256
 =========== ==================================================
@@ -187,22 +187,31 @@ the latest marker report of every lane. It starts a group when every lane of
 the group has reported, all reports carry the same sequence number, and the
 lane numbers are a permutation of the group's logical lanes. A report with a
 newer sequence number replaces an older one, so markers from different periods
-are never paired. The start loads each lane's read pointer with the address of
-its marker word, maps logical to physical lanes, and begins reading in the
-next cycle.
+are never paired. Reports are kept only while the group waits and the port is
+not quiesced, so a realign or a quiesce always waits for a complete new set.
+The start loads each lane's read pointer with the address of its marker word,
+maps logical to physical lanes, and begins reading in the next cycle in which
+every lane's synchronized write pointer shows its marker word.
+
+Because a newer report replaces an older one, the skew between the lanes of a
+group must stay below one marker spacing. In the 4-lane format at 26.5625 Gb/s
+a spacing is 204.8 ns for each unit of MARKER_PERIOD, so 300 ns of skew needs
+MARKER_PERIOD of 2 or more. The reset value of 1024 is far above that.
 
 The group then reads one word from every lane of the group whenever each lane
 has a word and the gearbox has room, and gears the lane words into beats. The
 first codeword after a start is a marker codeword, and every MP-th after it.
 The deskew tags each codeword's first beat with the sub-port, the marker
-flag and a start flag on the first codeword after a start. It starts a codeword only when the decoder is ready for that sub-port.
+flag and a start flag on the first codeword after a start. It starts a
+codeword only when the decoder is ready for that sub-port.
 Beats of the two sub-ports of 2x50G interleave at beat granularity, and beats
 within one codeword may have gaps.
 
 A group realigns, that is stops and waits for a new set of markers, when
 
 - a lane of the group loses lock,
-- a lane of the group overflows,
+- a lane of the group overflows (the group stops two cycles after the fill
+  shows 127),
 - the decoder reports three uncorrectable codewords of the sub-port in a row,
 - or the port is quiesced.
 
@@ -300,8 +309,8 @@ group, so the first 58 payload bits after a start are descrambled against
 zeros and differ from the transmitted bits. The unit delivers up to two
 blocks a cycle, which covers the 80 blocks of a codeword in fewer than the 46
 cycles of its correction. Uncorrectable codewords get sync header 2'b11 on
-every block. Their payloads still pass through the descrambler, so its state
-follows the line.
+every block. Their payloads are the received bits, uncorrected, passed
+through the descrambler, so its state follows the line.
 
 MAC FIFO (u_mac_fifo)
 ---------------------

@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the whole tile. Slack is at SS with 5%
+OCV and the specification's uncertainty, with ideal clocks until a clock tree
+exists. Area is the standard-cell area of the stage.
+
+=== ===================== ========== ========== ========== ========== ======== ===== ============
+Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow DRC   Area (um2)
+=== ===================== ========== ========== ========== ========== ======== ===== ============
+1   synthesis             -706 ps    n/a        +487 ps    n/a        n/a      n/a   12,489
+2   placement             +6.0 ps    0          +108.2 ps  -6.7 ps    not run  n/a   14,083
+3   synthesis             +3.9 ps    0          +487 ps    n/a        n/a      n/a   n/a
+=== ===================== ========== ========== ========== ========== ======== ===== ============
+
+Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
+synthesis at SYMBOLS_PER_CYCLE = 10 is recorded in the record of run 1.
+
+Records
+=======
+
+- 001_first_synthesis.rst
+- 002_first_placement.rst
