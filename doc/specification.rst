@@ -145,6 +145,19 @@ codeword's 46 beats can enter in 46 consecutive cycles, so the decoder reaches
 one codeword every 46 core cycles. At S = 12 it carries 11.8 symbols a cycle
 against the 9.44 that 1x100G needs at the line, a margin of 25%.
 
+Size
+----
+
+The specification estimates about 50,000 placed instances and lets S size the
+syndrome and search stages between 10 and 16. The first synthesis at S = 12
+gave 90,226 cells, and S = 10 gave 85,927 (run 1 in the run records). The
+solver takes about 28,000 cells at any S, because each of its 46 processing
+elements holds two general GF(2^10) multipliers, and the syndrome and search
+stages together take about 31,000 at S = 12. No S in the accepted range comes
+near the estimate. S = 10 would come nearest, at a throughput margin of 4.7%
+instead of 25%, and needs a gearbox for beats that are not a multiple of four
+symbols. S stays 12 until that choice is made at RTL freeze.
+
 Lane receive (u_lane0, u_lane1)
 -------------------------------
 
