@@ -29,7 +29,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 early: $(PNR_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
