@@ -1,0 +1,43 @@
+# unit testbenches, the rate-switch bench and the four-state reset check, all in the simulator
+SIM_DIR ?= build/sim
+SIM = poppy sim --seed 1 --timescale 1ns/1ps --cache $(SIM_DIR)/cache
+
+PACKAGES = rtl/pcs_pkg.sv rtl/pcs_gf_pkg.sv
+CLOCK_FILES = rtl/pcs_clock_nand2.sv rtl/pcs_clock_nand3.sv rtl/pcs_clock_mux2.sv rtl/pcs_sync2.sv rtl/pcs_reset_sync.sv rtl/pcs_clocks.sv
+LANE_FILES = $(PACKAGES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv rtl/pcs_sync2.sv rtl/pcs_lane_lock.sv rtl/pcs_lane_rx.sv rtl/pcs_lane_fifo.sv rtl/pcs_deskew_slot.sv rtl/pcs_deskew_group.sv rtl/pcs_deskew.sv tb/unit/pcs_lane_tb_pkg.sv tb/unit/pcs_lane_unit_tb.sv
+LANE_TESTS = lanes100g stall100g lanes50g2 lanes50g1 slip100g slip50g2 miss100g quiesce100g reset100g reset50g2 overflow100g skew100g skew50g2 throughput throughput50g2
+SEARCH_FILES = model/pcs_model_pkg.sv $(PACKAGES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv rtl/pcs_codeword_buffer.sv rtl/pcs_chien.sv rtl/pcs_correct.sv tb/unit/pcs_search_pad_tb.sv
+
+# a run passes on exit 0 with its pass line
+define sim_run
+	@mkdir -p $(SIM_DIR)
+	$(SIM) $(2) > $(SIM_DIR)/$(1).log 2>&1 || { tail -n 20 $(SIM_DIR)/$(1).log; exit 1; }
+	@grep -q "$(3)" $(SIM_DIR)/$(1).log || { echo "$(1): no pass line"; tail -n 20 $(SIM_DIR)/$(1).log; exit 1; }
+	@echo "$(1): passed"
+endef
+
+.PHONY: unit-tests rate-switch reset-xcheck own-checks
+
+unit-tests:
+	$(call sim_run,decoder,-f tb/unit/pcs_decoder_unit.f --top pcs_decoder_unit_tb,BENCH PASS)
+	$(call sim_run,kes,$(PACKAGES) rtl/pcs_kes_element.sv rtl/pcs_kes.sv tb/unit/pcs_kes_unit_tb.sv --top pcs_kes_unit_tb,BENCH PASS)
+	$(call sim_run,transcode,$(PACKAGES) rtl/pcs_transcode.sv tb/unit/pcs_transcode_unit_tb.sv --top pcs_transcode_unit_tb,BENCH PASS)
+	$(call sim_run,search_pad,$(SEARCH_FILES) --top pcs_search_pad_tb,BENCH PASS)
+	@for test in $(LANE_TESTS); do \
+	  $(SIM) $(LANE_FILES) --top pcs_lane_unit_tb +test=$$test > $(SIM_DIR)/lane_$$test.log 2>&1 || { tail -n 20 $(SIM_DIR)/lane_$$test.log; exit 1; }; \
+	  grep -q "pcs_lane_unit_tb: PASS" $(SIM_DIR)/lane_$$test.log || { echo "lane_$$test: no pass line"; exit 1; }; \
+	  echo "lane_$$test: passed"; \
+	done
+
+rate-switch:
+	$(call sim_run,rate_switch,$(CLOCK_FILES) tb/unit/pcs_clocks_switch_tb.sv --top pcs_clocks_switch_tb,BENCH PASS)
+
+# the check must pass on the design and fail once an unknown is forced onto a control output
+reset-xcheck:
+	$(call sim_run,reset_xcheck,-f tb/materon_pcs_tb.f tb/reset_xcheck_tb.sv --top reset_xcheck_tb,BENCH PASS)
+	@if $(SIM) -f tb/materon_pcs_tb.f tb/reset_xcheck_tb.sv --top reset_xcheck_tb +inject_x=1 > $(SIM_DIR)/reset_xcheck_injected.log 2>&1; then \
+	  echo "reset_xcheck: an injected unknown passed"; exit 1; fi
+	@grep -q "BENCH FAIL" $(SIM_DIR)/reset_xcheck_injected.log
+	@echo "reset_xcheck: injected unknown caught"
+
+own-checks: unit-tests rate-switch reset-xcheck
