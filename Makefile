@@ -10,6 +10,7 @@ MODES := rate_a rate_b
 
 -include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 .PHONY: floorplan place picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases ci
 
@@ -57,4 +58,4 @@ check-floorplan-cases: place
 equivalence-place: place
 	$(MAKE) equivalence EQCHECK_NETLIST=$(PNR_DIR)/place.v EQCHECK_DIR=build/eqcheck/place
 
-ci: test place picture equivalence-place early check-floorplan check-floorplan-cases
+ci: test own-checks place picture equivalence-place early check-floorplan check-floorplan-cases
