@@ -1,8 +1,8 @@
 # synthesis and equivalence, for the top Makefile to include
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= flow/constraints/rate_a.sdc
-EQCHECK_DIR ?= build/eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/materon_pcs.v
+EQUIVALENCE_DIR ?= build/eqcheck
+EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/materon_pcs.v
 
 # sources in the order of design.json, packages first
 SYNTH_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -32,14 +32,14 @@ $(SYNTH_DIR)/materon_pcs.v: $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_DIR)/materon_pcs.v
 
-$(EQCHECK_DIR)/inputs.sha256: content-stamps
-	$(call content_stamp,eqcheck --version; gatesyn --version; echo $(SYNTH_FILES),$(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/ladder.txt $(SYNTH_FILES) tools/eqcheck/run.sh tools/eqcheck/remove_port.py tools/eqcheck/job.yaml.in)
+$(EQUIVALENCE_DIR)/inputs.sha256: content-stamps
+	$(call content_stamp,eqcheck --version; gatesyn --version; echo $(SYNTH_FILES),$(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages/ladder.txt $(SYNTH_FILES) tools/eqcheck/run.sh tools/eqcheck/remove_port.py tools/eqcheck/job.yaml.in)
 
-$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
-	tools/eqcheck/run.sh $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(SYNTH_DIR) $(SYNTH_FILES) > $(EQCHECK_DIR)/run.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/run.log; exit 1; }
-	@grep Verdict $(EQCHECK_DIR)/run.log
+$(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256 $(EQUIVALENCE_NETLIST)
+	tools/eqcheck/run.sh $(EQUIVALENCE_DIR) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR) $(SYNTH_FILES) > $(EQUIVALENCE_DIR)/run.log 2>&1 || { tail -n 30 $(EQUIVALENCE_DIR)/run.log; exit 1; }
+	@grep Verdict $(EQUIVALENCE_DIR)/run.log
 
-equivalence: $(EQCHECK_DIR)/pass
+equivalence: $(EQUIVALENCE_DIR)/pass
 
 # cells by unit, from a build that keeps the units apart; the netlist of record stays flat
 synth-units: $(SYNTH_DIR)/units/materon_pcs.v
