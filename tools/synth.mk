@@ -1,7 +1,7 @@
 # synthesis and equivalence, for the top Makefile to include
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= flow/constraints/rate_a.sdc
-EQUIVALENCE_DIR ?= build/eqcheck
+EQUIVALENCE_DIR ?= build/equivalence
 EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/materon_pcs.v
 
 # sources in the order of design.json, packages first
