@@ -56,6 +56,6 @@ check-floorplan-cases: place
 	done
 
 equivalence-place: place
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/place.v EQUIVALENCE_DIR=build/eqcheck/place
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/place.v EQUIVALENCE_DIR=build/equivalence/place
 
 ci: test own-checks place picture equivalence-place early check-floorplan check-floorplan-cases
