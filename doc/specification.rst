@@ -269,7 +269,7 @@ syndrome queue of the key-equation solver. The decoder is ready for a new
 codeword when a buffer segment is free and at most two codewords are in
 progress or queued. A third codeword may start while two wait, because it
 ends at least 45 cycles after its first beat and the solver takes a queue
-entry within about 35 cycles. A solver slower than one codeword every 46
+entry within about 33 cycles. A solver slower than one codeword every 46
 cycles would need the limit lowered to two.
 
 Key-equation solver (u_kes)
@@ -287,10 +287,12 @@ Omega (15 coefficients) and L.
 Chien search, Forney and correction (u_chien, u_correct)
 --------------------------------------------------------
 
-The search evaluates Lambda, its derivative and Omega at the S slot positions
+The search evaluates Lambda, its odd part and Omega at the S slot positions
 of every beat, in the order of the beats, B cycles a codeword. A root at
-position k is an error at symbol c_k. Its value is Omega(X^-1)/Lambda'(X^-1)
-with X = alpha^(543-k), given by one pipelined GF divider. Roots go into one of
+position k is an error at symbol c_k. With X = alpha^(543-k) and x = X^-1 its
+value is Omega(x)/Lambda_odd(x), which is Forney's formula for a first root
+of alpha^0, given by one pipelined GF divider. Lambda and Omega are defined
+only while L is at most 15. Roots go into one of
 three error lists of 16 entries, used in rotation, so that the search of one
 codeword overlaps the correction of the one before. Each list keeps the
 positions and values, deg Lambda, L, the root count and the flags. Two lists
@@ -370,14 +372,15 @@ never overflows.
 
 A segment is held from the first beat of its codeword to the start of its
 correction read. The stages after the last beat take 2 cycles (syndrome tail),
-34 (solver), then 49 from the search taking the solver's result to the list
-being ready, so the read starts 85 cycles after the last beat when nothing
-waits. Backlogged in 1x100G a codeword enters in 46 cycles and starts every
-46, so a segment is held for 131 cycles and at most three segments are in use. In
+32 (solver, from the queue pop to its result), then 49 from the search
+taking the solver's result to the list being ready, so the read starts 83
+cycles after the last beat when nothing waits. Backlogged in 1x100G a
+codeword enters in 46 cycles and starts every 46, so a segment is held for
+129 cycles and at most three segments are in use. In
 2x50G at line rate each sub-port starts a codeword every 115.2 cycles and a
 codeword enters in 115 cycles. The sub-port that waits for the other's solver
-run and search (34 + 46 cycles) holds a segment for at most 115 + 85 + 80 = 280
-cycles, so three segments, while the other holds a segment for at most 200 cycles,
+run and search (32 + 46 cycles) holds a segment for at most 115 + 83 + 78 = 276
+cycles, so three segments, while the other holds a segment for at most 198 cycles,
 so two. The worst case is all five segments in use and none short.
 
 Halves of 128 beats, one for each sub-port, were the first plan. With a half
