@@ -28,3 +28,17 @@ ended EQUIVALENT.
 
 The early sign-off run on the placed DEF passed lock, placement (taps),
 exceptions, sdc and constrained in all three modes, in 21 minutes.
+
+Run 5
+=====
+
+Run 5 repeated the flow on commit 77961bc, whose transcoder drops the marker
+area as the beats arrive. The netlist fell to 94,664 cells (107,737 placed
+instances). Setup is +38.2 ps in both modes, on clk_fab, with clk_a at
++43.8 ps in rate_a and clk_b at +474.9 ps in rate_b. Hold is -6.7 ps with
+ideal clocks, utilization 47.98% and aspect 1.3006. The placed netlist is
+again equivalent to the RTL.
+
+The same flow, run by CI from an empty build on commit 557fafd (the RTL of
+run 4), gave run 4's slack to the picosecond, and the whole CI run took
+27.5 minutes.

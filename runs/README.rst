@@ -13,6 +13,7 @@ Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow D
 2   placement             +6.0 ps    0          +108.2 ps  -6.7 ps    not run  n/a   14,083
 3   synthesis             +3.9 ps    0          +487 ps    n/a        n/a      n/a   n/a
 4   placement             +50.0 ps   0          +50.0 ps   -6.7 ps    not run  n/a   14,241
+5   placement             +38.2 ps   0          +38.2 ps   -6.7 ps    not run  n/a   14,253
 === ===================== ========== ========== ========== ========== ======== ===== ============
 
 Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
@@ -23,4 +24,4 @@ Records
 
 - 001_first_synthesis.rst
 - 002_first_placement.rst
-- 004_placement.rst
+- 004_placement.rst (and run 5)
