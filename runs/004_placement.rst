@@ -42,3 +42,8 @@ again equivalent to the RTL.
 The same flow, run by CI from an empty build on commit 557fafd (the RTL of
 run 4), gave run 4's slack to the picosecond, and the whole CI run took
 27.5 minutes.
+
+CI on commit aa96b92, with the RTL of run 5, repeated run 5's slack to the
+picosecond and passed in 23 minutes: the test command (bench and mutants),
+the unit benches, synthesis, placement, the equivalence check, the early
+sign-off run (13 minutes) and the floorplan check.
