@@ -1,6 +1,6 @@
 PNR := laypnr
 PNR_DIR := build/pnr
-PNR_RUN = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(NETLIST)) \
+PNR_RUN = FLOW_HOOKS=$(abspath tools/hooks) FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(NETLIST)) \
   SDC_FILE=$(abspath $(SDC_FILE)) $(PNR) -exit
 CONSTRAINTS := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard flow/constraints/*))
 
@@ -43,3 +43,43 @@ $(PNR_DIR)/place_timing_%.rpt: $(PNR_DIR)/report.hash
 
 .PHONY: FORCE
 FORCE:
+
+# clock tree, routing and the finished layout
+CTS_INPUTS = flow/setup.tcl flow/cts.tcl $(PNR_DIR)/place.odb $(CONSTRAINTS) $(wildcard tools/hooks/*.tcl)
+
+$(PNR_DIR)/cts.hash: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/cts.hash
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/cts.log
+
+GLOBAL_ROUTE_INPUTS = flow/setup.tcl flow/global_route.tcl $(PNR_DIR)/cts.odb $(CONSTRAINTS)
+DETAILED_ROUTE_INPUTS = flow/setup.tcl flow/detailed_route.tcl $(PNR_DIR)/global_route.odb
+
+$(PNR_DIR)/global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(PNR_DIR)/detailed_route.hash: $(DETAILED_ROUTE_INPUTS) FORCE
+	$(call stamp,$(DETAILED_ROUTE_INPUTS))
+
+$(PNR_DIR)/global_route.odb: $(PNR_DIR)/global_route.hash
+	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(PNR_DIR)/global_route.log
+
+$(PNR_DIR)/detailed_route.odb $(PNR_DIR)/detailed_route.def &: $(PNR_DIR)/detailed_route.hash
+	$(PNR_RUN) flow/detailed_route.tcl 2>&1 | tee $(PNR_DIR)/detailed_route.log
+
+FINISH_INPUTS = flow/setup.tcl flow/finish.tcl $(PNR_DIR)/detailed_route.odb
+GDS_INPUTS = scripts/gds_merge.py $(PNR_DIR)/final.def
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(PNR_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/finish.hash
+	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log
+
+$(PNR_DIR)/final.gds: $(GDS_INPUTS)
+	python3 scripts/gds_merge.py $(PNR_DIR)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS) 2>&1 | tee $(PNR_DIR)/gds.log
