@@ -12,25 +12,45 @@ MODES := rate_a rate_b
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: floorplan place picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases ci
+.PHONY: floorplan place cts route final gds picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases ci signoff
 
 floorplan: $(PNR_DIR)/floorplan.odb
 
 place: $(PNR_DIR)/place.odb $(foreach mode,$(MODES),$(PNR_DIR)/place_timing_$(mode).rpt)
 
-picture: $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png
+cts: $(PNR_DIR)/cts.odb
 
-# the small picture of the README, made by scripts/layout_picture.tcl
-readme-picture: $(PNR_DIR)/place.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/place.png IMAGE_WIDTH=600 FLOW_HOME=$(FLOW_HOME) \
+route: $(PNR_DIR)/detailed_route.odb
+
+final: $(PNR_DIR)/final.odb
+
+gds: $(PNR_DIR)/final.gds
+
+# the routed DEF streamed with the cells' own layouts
+GDS_INPUTS = scripts/gds_merge.py $(PNR_DIR)/final.def
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(PNR_DIR)/final.gds: $(GDS_INPUTS)
+	python3 scripts/gds_merge.py $(PNR_DIR)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS) 2>&1 | tee $(PNR_DIR)/gds.log
+
+picture: $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png $(PNR_DIR)/final.png
+
+# the small pictures of the README and the run records, made by scripts/layout_picture.tcl
+readme-picture: $(PNR_DIR)/place.def $(PNR_DIR)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/place.def IMAGE=runs/place.png IMAGE_WIDTH=600 DENSITY=1 FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=runs/layout.png IMAGE_WIDTH=700 FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/layout_picture.tcl >> $(PNR_DIR)/readme_picture.log 2>&1
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 early: $(PNR_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -58,4 +78,15 @@ check-floorplan-cases: place
 equivalence-place: place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/place.v EQUIVALENCE_DIR=build/equivalence/place
 
-ci: test own-checks place picture equivalence-place early check-floorplan check-floorplan-cases
+ci: test own-checks place $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivalence-place early check-floorplan check-floorplan-cases
+
+# the whole sign-off run on the routed layout, then the project's own checks of what it does not measure
+SIGNOFF_CORES ?= 4
+OWN_LAYOUT_CHECKS ?=
+
+signoff: $(NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN|PASS|N/A|SIGNOFF) ' build/signoff.log || status=1; \
+	$(MAKE) -k own-checks $(OWN_LAYOUT_CHECKS) || status=1; \
+	exit $$status

@@ -16,8 +16,8 @@ set options {}
 lappend options -display_option {Nets/Power false}
 lappend options -display_option {Nets/Ground false}
 
-# a small picture draws no single cells, so it shows their density in 2 um bins
-if {$width < 1000} {
+# a placed layout at a small size draws no single cells, so it shows their density in 2 um bins
+if {[info exists ::env(DENSITY)] && $::env(DENSITY)} {
   gui::set_heatmap Placement ShowLegend 0
   gui::set_heatmap Placement GridX 2
   gui::set_heatmap Placement GridY 2
