@@ -122,6 +122,30 @@ class Def:
         return match.group(1) if match else ""
 
 
+def core_area(layout):
+    core = layout.core
+    return (core[2] - core[0]) * (core[3] - core[1])
+
+
+# area by kind of cell
+def areas(layout, sizes):
+    area = {"cells": 0.0, "macros": 0.0, "physical": 0.0}
+    unsized = collections.Counter()
+    for master, _ in layout.components.values():
+        if master not in sizes:
+            unsized[master] += 1
+            continue
+        width, height = sizes[master]
+        if PHYSICAL.match(master):
+            area["physical"] += width * height
+        elif master.startswith("fakeregfile"):
+            area["macros"] += width * height
+        else:
+            area["cells"] += width * height
+    area["unsized"] = unsized
+    return area
+
+
 def box_of(component, sizes):
     master, location = component
     if location is None or master not in sizes:
@@ -214,13 +238,8 @@ def check_layout(report, floorplan, placed, sizes):
     report.check(abs(height / width - ASPECT) < 0.01, f"die {width:.2f} x {height:.2f} um, aspect {height / width:.4f}")
 
     core = floorplan.core
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    area = 0.0
-    for name, component in floorplan.components.items():
-        if not PHYSICAL.match(component[0]) and component[0] in sizes:
-            width_cell, height_cell = sizes[component[0]]
-            area += width_cell * height_cell
-    utilization = 100 * area / core_area
+    area = areas(floorplan, sizes)
+    utilization = 100 * (area["cells"] + area["macros"]) / core_area(floorplan)
 
     # a netlist too small for the west column and the bands gets the least die that holds them
     fifo_height = sizes["fakeregfile_128x64"][1]
