@@ -1,0 +1,1 @@
+s/ SDFHx1_ASAP7_75t_\(R\|L\|SL\) / SDFHx4_ASAP7_75t_\1 /
