@@ -1,0 +1,1 @@
+s/\(INVx1\|SDFHx1\|XOR2x2\|AO32x1\)_ASAP7_75t_R /\1_ASAP7_75t_SL /
