@@ -546,3 +546,91 @@ port registers (both feedthrough ranks, the ring ranks and the MAC output
 rank) must land within 30 ps of their mean at every corner. Scan uses 16
 chains, each within one clock domain and ordered by location, with scan_en on
 a buffer tree.
+
+Layout checks
+=============
+
+Sign-off does not measure the scan shift, the share of SLVT cells or the
+utilization, so three checks of the project cover them. Each prints one
+result line, PASS or FAIL with its figure, and fails on an input that it
+cannot read as well as on a figure out of bounds.
+
+=============== =============== ================================================
+Target          Make target     Limit
+=============== =============== ================================================
+Scan shift      scan-shift      16 chains, each returning the pattern after
+                                exactly its length, all scan flops on a chain
+SLVT share      slvt-share      25% of the standard cells at most
+Utilization     utilization     48% within 0.5 points and aspect 1.3 within
+                                0.01, after the floorplan and the scan swap
+=============== =============== ================================================
+
+The checks take the placed layout by default. SCAN_SHIFT_NETLIST,
+SLVT_LAYOUT, UTILIZATION_START and UTILIZATION_STAGES name the files of a
+later stage. The target layout-checks runs all three.
+
+Scan shift
+----------
+
+The chains are traced in the netlist itself. Each starts at a scan_in bit
+and runs from the QN of one flop to the SI of the next, through any buffers
+and inverters that the flow has put in between, and must end at the scan_out
+bit of the same index. The trace fails on a chain that stops, forks, loops or
+ends at another port, and on any flop with an SI pin that no chain reaches.
+The flops of u_clocks have no SI pin and are only counted.
+
+The testbench then runs the netlist from X with the kit's cell models, all
+threshold flavours mapped to the RVT model, and with the register files'
+behavioural models. It holds test_mode and scan_en high and the four resets
+asserted, pulses clk_a and clk_b so that the core mux enables clear, and then
+shifts a pseudo-random pattern 64 bits longer than the longest chain through
+all 16 chains at once on scan_clk. The SDFH flops have only QN and invert,
+so a chain returns its pattern inverted when its flops and inverters add up
+to an odd count. Each scan_out must give each bit back exactly that chain's
+length of edges after it entered. The flops of the simulated copy are given a
+50 ps clock-to-output delay, so that clock-tree buffers, which have no delay
+there, cannot race the shift.
+
+SLVT share and utilization
+--------------------------
+
+Cells are counted by the flavour suffix of their names (_R, _L, _SL) in a DEF
+or a netlist. Macros and tap, fill and decap cells are counted apart and left
+out of the share.
+
+Utilization is the area of the standard cells and macros, taken from the
+LEF sizes, over the core, which is the extent of the rows. Tap cells are left
+out, so the router's own figure is about 0.5 points higher. The first DEF
+given must meet the limit. Later stages are only reported, and must keep the
+same die.
+
+Failing inputs
+--------------
+
+The target layout-check-cases spoils a copy of each check's input with a sed
+script from tests/cases and requires the check to fail with the message of
+the matching expect file.
+
+========================== ===================================== ==============================
+Case                       Edit                                  Caught by
+========================== ===================================== ==============================
+scan_broken_link           SI of core_idle tied low              the trace, a chain stops
+scan_capture_enabled       SE of core_idle tied low              the testbench, one chain wrong
+slvt_flipped_flavours      INVx1, SDFHx1, XOR2x2 and AO32x1 in   the share, 47.80%
+                           SLVT
+utilization_upsized_flops  SDFHx1 flops made SDFHx4              the start limit, 51.18%
+========================== ===================================== ==============================
+
+Results on the placed layout of run 5 (107,737 instances):
+
+=========================== =====================================================
+Check                       Result
+=========================== =====================================================
+Scan shift                  16 chains of 703 to 942 flops, 13,593 flops, every
+                            pattern returned
+Flops off the chains        31, all in u_clocks
+SLVT share                  3.99% (4,059 of 101,620 cells), LVT 10.53%, RVT
+                            85.48%, with 11 macros and 6,106 tap cells apart
+Utilization                 47.98% after the floorplan, 49.41% after placement,
+                            aspect 1.3006
+=========================== =====================================================
