@@ -27,6 +27,8 @@ def follow(net, instances, loads, outputs):
     seen = {net}
     while frontier:
         net, inversions = frontier.pop()
+        if re.fullmatch(r"scan_out\[\d+\]", net):
+            reached.append(("port", net, inversions))
         for name, pin in loads.get(net, ()):
             if name is None:
                 if pin.startswith("scan_out["):
