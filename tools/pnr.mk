@@ -69,17 +69,8 @@ $(PNR_DIR)/detailed_route.odb $(PNR_DIR)/detailed_route.def &: $(PNR_DIR)/detail
 	$(PNR_RUN) flow/detailed_route.tcl 2>&1 | tee $(PNR_DIR)/detailed_route.log
 
 FINISH_INPUTS = flow/setup.tcl flow/finish.tcl $(PNR_DIR)/detailed_route.odb
-GDS_INPUTS = scripts/gds_merge.py $(PNR_DIR)/final.def
-PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
-
 $(PNR_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/finish.hash
 	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log
-
-$(PNR_DIR)/final.gds: $(GDS_INPUTS)
-	python3 scripts/gds_merge.py $(PNR_DIR)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS) 2>&1 | tee $(PNR_DIR)/gds.log
