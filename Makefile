@@ -11,6 +11,7 @@ MODES := rate_a rate_b
 -include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: floorplan place cts route final gds picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases ci signoff
 
@@ -82,7 +83,8 @@ ci: test own-checks place $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivale
 
 # the whole sign-off run on the routed layout, then the project's own checks of what it does not measure
 SIGNOFF_CORES ?= 4
-OWN_LAYOUT_CHECKS ?=
+OWN_LAYOUT_CHECKS ?= layout-checks layout-check-cases SCAN_SHIFT_NETLIST=$(PNR_DIR)/final.v SLVT_LAYOUT=$(PNR_DIR)/final.def \
+  UTILIZATION_STAGES="$(PNR_DIR)/place.def $(PNR_DIR)/final.def"
 
 signoff: $(NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
