@@ -4,7 +4,7 @@ set sdc [lindex $argv 1]
 set sources [lrange $argv 2 end]
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count 4
 
 # slow corner, three thresholds, macros last
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
