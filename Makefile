@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NETLIST ?= build/synth/materon_pcs.v
 SDC_FILE ?= flow/constraints/materon_pcs.sdc
 SIGNOFF_CONFIG := signoff/materon_pcs.toml
