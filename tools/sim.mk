@@ -1,8 +1,11 @@
 # unit testbenches, the rate-switch bench and the four-state reset check, all in the simulator
 SIM_DIR ?= build/sim
-SIM = poppy sim --seed 1 --timescale 1ns/1ps --cache $(SIM_DIR)/cache
+SIM = poppy sim --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps --cache $(SIM_DIR)/cache
 
 PACKAGES = rtl/pcs_pkg.sv rtl/pcs_gf_pkg.sv
+# the clock gate wrapper instantiates a kit cell, whose model is read where it lies
+KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+GATE_FILES = $(KIT_CELLS) rtl/pcs_clock_gate.sv
 CLOCK_FILES = rtl/pcs_clock_nand2.sv rtl/pcs_clock_nand3.sv rtl/pcs_clock_mux2.sv rtl/pcs_sync2.sv rtl/pcs_reset_sync.sv rtl/pcs_clocks.sv
 LANE_FILES = $(PACKAGES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv rtl/pcs_sync2.sv rtl/pcs_lane_lock.sv rtl/pcs_lane_rx.sv rtl/pcs_lane_fifo.sv rtl/pcs_deskew_slot.sv rtl/pcs_deskew_group.sv rtl/pcs_deskew.sv tb/unit/pcs_lane_tb_pkg.sv tb/unit/pcs_lane_unit_tb.sv
 LANE_TESTS = lanes100g stall100g lanes50g2 lanes50g1 slip100g slip50g2 miss100g quiesce100g reset100g reset50g2 overflow100g skew100g skew50g2 throughput throughput50g2
@@ -20,7 +23,7 @@ endef
 
 unit-tests:
 	$(call sim_run,decoder,-f tb/unit/pcs_decoder_unit.f --top pcs_decoder_unit_tb,BENCH PASS)
-	$(call sim_run,kes,$(PACKAGES) rtl/pcs_kes_element.sv rtl/pcs_kes.sv tb/unit/pcs_kes_unit_tb.sv --top pcs_kes_unit_tb,BENCH PASS)
+	$(call sim_run,kes,$(PACKAGES) $(GATE_FILES) rtl/pcs_kes_element.sv rtl/pcs_kes.sv tb/unit/pcs_kes_unit_tb.sv --top pcs_kes_unit_tb,BENCH PASS)
 	$(call sim_run,transcode,$(PACKAGES) rtl/pcs_transcode.sv tb/unit/pcs_transcode_unit_tb.sv --top pcs_transcode_unit_tb,BENCH PASS)
 	$(call sim_run,search_pad,$(SEARCH_FILES) --top pcs_search_pad_tb,BENCH PASS)
 	@for test in $(LANE_TESTS); do \
