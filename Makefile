@@ -13,7 +13,7 @@ MODES := rate_a rate_b
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: floorplan place picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases ci
+.PHONY: floorplan place picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases clock-gates clock-gates-cases ci
 
 floorplan: $(PNR_DIR)/floorplan.odb
 
@@ -56,7 +56,25 @@ check-floorplan-cases: place
 	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $(PNR_DIR)/cases/$$name.log | head -1)"; \
 	done
 
+# the gates of a netlist, the flops behind each, and their test enables on scan_en
+clock-gates: $(NETLIST)
+	python3 scripts/clock_gates.py $(NETLIST) | tee $(dir $(NETLIST))clock_gates.txt
+
+# each case breaks a rule of the gates and must be caught with its message
+clock-gates-cases:
+	@mkdir -p build/cases
+	@for netlist in tests/cases/clock_gates_*.v; do \
+	  name=$$(basename $$netlist .v); \
+	  if python3 scripts/clock_gates.py $$netlist > build/cases/$$name.log; then \
+	    echo "$$name: the check passed a broken netlist"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect build/cases/$$name.log; then \
+	    echo "$$name: the check failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect build/cases/$$name.log | head -1)"; \
+	done
+
 equivalence-place: place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/place.v EQUIVALENCE_DIR=build/equivalence/place
 
-ci: test own-checks place picture equivalence-place early check-floorplan check-floorplan-cases
+ci: test own-checks clock-gates clock-gates-cases place picture equivalence-place early check-floorplan check-floorplan-cases
