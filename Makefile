@@ -40,6 +40,8 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --placed-def $(PNR_DIR)/place.def
+	python3 scripts/clock_gates.py $(PNR_DIR)/place.v > $(PNR_DIR)/clock_gates.txt || { cat $(PNR_DIR)/clock_gates.txt; exit 1; }
+	@tail -n 1 $(PNR_DIR)/clock_gates.txt
 
 # each case spoils the placed layout and must be caught with its message
 check-floorplan-cases: place

@@ -7,6 +7,7 @@ import sys
 FLOP = re.compile(r"^(DFF|SDF)")
 GATE_CELL = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 WRAPPER = "pcs_clock_gate"
 WRAPPER_PINS = {"clk": "CLK", "enable": "ENA", "test_enable": "SE", "gated_clk": "GCLK"}
 SCAN_ENABLE = "scan_en"
@@ -81,12 +82,22 @@ def main():
     errors = wrapper_errors(modules)
     gates = gates_of(instances)
 
-    # clock nets through buffers back to the gate output that drives them
+    # clock and test enable nets through buffers back to their gate output or port
+    # repair may add buffers and inverter pairs, so a source counts only at an even number of inversions
     buffered = {}
     for master, name, pins in instances:
-        if BUFFER.match(master) and "A" in pins and "Y" in pins:
-            buffered[pins["Y"]] = pins["A"]
+        if "A" in pins and "Y" in pins and (BUFFER.match(master) or INVERTER.match(master)):
+            buffered[pins["Y"]] = (pins["A"], bool(INVERTER.match(master)))
     source_gate = {pins["GCLK"]: name for name, pins in gates.items()}
+
+    def source_of(net):
+        seen = set()
+        inverted = False
+        while net in buffered and net not in source_gate and net not in seen:
+            seen.add(net)
+            net, flip = buffered[net]
+            inverted ^= flip
+        return None if inverted else net
 
     behind = collections.defaultdict(list)
     flops = 0
@@ -94,11 +105,7 @@ def main():
         if not FLOP.match(master):
             continue
         flops += 1
-        net = pins.get("CLK")
-        seen = set()
-        while net in buffered and net not in source_gate and net not in seen:
-            seen.add(net)
-            net = buffered[net]
+        net = source_of(pins.get("CLK"))
         if net in source_gate:
             behind[source_gate[net]].append(name)
 
@@ -107,7 +114,7 @@ def main():
         pins = gates[name]
         members = behind.get(name, [])
         print(f"{name:44} {len(members):6d}  {pins['ENA'] or '-':20} {pins['SE'] or '-':12} {common_prefix(members)}")
-        if pins["SE"] != SCAN_ENABLE:
+        if source_of(pins["SE"]) != SCAN_ENABLE:
             errors.append(f"{name} has its test enable on {pins['SE']}, not {SCAN_ENABLE}, so scan shift stops at its flops")
         if not members:
             errors.append(f"{name} clocks no flop")
