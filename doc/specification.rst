@@ -453,6 +453,49 @@ flops stay on clk_a and clk_b in every mode and, with the reset synchronizers,
 stay out of the scan chains. u_clocks is kept as its own module through
 synthesis and layout.
 
+Clock gating
+------------
+
+Register groups that load far less often than every core cycle are clocked
+through integrated clock gates of the kit (ICGx1_ASAP7_75t_R), each behind the
+wrapper pcs_clock_gate. Each group shares one enable, and the enable multiplexers
+that the gate makes redundant are left out of the RTL.
+
+=============================== ========= ============== ============================ ==========================
+Group                           Gates     Flops          Enable                       Clock edges a codeword
+=============================== ========= ============== ============================ ==========================
+Solver array, copies, counter k 8         140 to 180     load or running              31
+                                          each, 1,366
+Solver result                   1         327            move                         1
+Syndrome queue head             1         307            head load                    1
+Syndrome queue tail             1         307            codeword_end                 1
+Counters                        1         256            result_valid or rst          1, and every reset cycle
+Counter mirror                  1         256            copy_now                     1 a handshake
+=============================== ========= ============== ============================ ==========================
+
+The solver has one gate for each broadcast group of about eight elements, so
+that each gate can sit beside its group and drive a small subtree. In 1x100G
+the array is clocked for 31 of every 57.6 core cycles at the line rate and of
+every 46 when backlogged, and not at all while idle. Of the 13,624 registers,
+2,819 are behind a gate.
+
+Every enable comes from a register through at most a few gates, because the
+latch of the gate must settle before the rising edge at the gate, which comes
+earlier than at its flops by the subtree behind it. The placed netlist has at
+least 396 ps of slack on every gate enable in rate A with ideal clocks, far
+more than such a subtree takes.
+
+Only the counters behind a gate have a reset, and their enable includes
+core_rst, so every cycle of a reset reaches them and the reset lengths of
+the section on resets still hold. The other gated registers are datapath
+registers without a reset.
+
+The test enable (SE) of every gate is the scan_en pin. In scan shift the
+gates are open, so the chains reach every gated flop. In capture and in the
+functional modes the gates follow their enables, and the constraints hold
+scan_en at 0 outside scan shift. The clock mux in u_clocks, the synchronizers,
+the feedthrough and the lane receive logic are not gated.
+
 Crossings
 ---------
 

@@ -129,6 +129,7 @@ syndrome queue.
 Signal                 Dir   Meaning
 ====================== ===== ==================================================
 clk, rst               in
+scan_en                in    top pin, holds the queue's clock gates open
 two_lane               in    static
 beat_*                 in    from the deskew
 decoder_ready[1:0]     out
@@ -155,6 +156,7 @@ Key-equation solver (pcs_kes), core clock
 Signal               Dir   Meaning
 ==================== ===== ====================================================
 clk, rst             in
+scan_en              in    top pin, holds the solver's clock gates open
 queue_*              in    from the syndrome queue, queue_pop out
 result_valid         out   Lambda and Omega of one codeword, held until taken
 result_lambda[159:0] out   Lambda_i in bits 10i+9:10i, i = 0 to 15
@@ -244,7 +246,8 @@ mac_block0, mac_block1 and mac_subport from registers at the port.
 Counters (pcs_counters), core clock
 ===================================
 
-clk, rst; result_* of pcs_correct; copy_request (toggle from the ring node,
+clk, rst, scan_en (the top pin, which holds the counter and mirror clock gates
+open); result_* of pcs_correct; copy_request (toggle from the ring node,
 asynchronous); copy_ack (toggle out); copy_data[255:0] (held from the flip of
 copy_ack until the next request), counter i in bits 32i+31:32i in register map
 order (CORRECTED0 first).
@@ -256,6 +259,14 @@ clk (fab_clk), rst (fab_rst), core_rst (fab_core_rst); the ring ports;
 outputs quiesce, port_mode[1:0], marker_period[10:0]; status inputs locked[3:0]
 (asynchronous), aligned[1:0] (asynchronous), core_idle (asynchronous),
 b_selected (asynchronous); copy_request out, copy_ack and copy_data in.
+
+Clock gate (pcs_clock_gate)
+===========================
+
+clk, enable, test_enable and gated_clk, the CLK, ENA, SE and GCLK pins of
+ICGx1_ASAP7_75t_R. gated_clk pulses with clk in a cycle whose rising edge
+finds enable or test_enable high, and stays low otherwise. Every instance
+takes scan_en as test_enable.
 
 Feedthrough (pcs_feedthrough), fabric clock
 ===========================================
