@@ -28,6 +28,7 @@ puts $list [join $libraries \n]
 close $list
 
 # every flop must have a scan twin, and the reset synchronizers keep their asynchronous clear
+# ICG is barred so that no gate is inferred, while the gates that pcs_clock_gate instantiates stay
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* SDF* ICG*}
 
 # registers keep their names and values for the equivalence and rtl checks
@@ -35,7 +36,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# the clock mux and its gates stay modules through layout
+# the clock mux, its gates and the clock gate wrappers stay modules through layout
 set_keep_hierarchy pcs_clocks pcs_clock_*
 
 # a second build that keeps the units apart counts cells by unit
@@ -46,6 +47,7 @@ if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
 read_rtl -top materon_pcs -ignore_assertions $sources
 
 # every cell on the clock paths stays as instantiated
+# without dont_touch a clock gate that is always enabled would be dropped
 foreach module [get_cells -hierarchical -filter "ref_name =~ pcs_clock_*"] {
   set_dont_touch $module
 }
