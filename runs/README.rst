@@ -14,6 +14,7 @@ Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow D
 3   synthesis             +3.9 ps    0          +487 ps    n/a        n/a      n/a   n/a
 4   placement             +50.0 ps   0          +50.0 ps   -6.7 ps    not run  n/a   14,241
 5   placement             +38.2 ps   0          +38.2 ps   -6.7 ps    not run  n/a   14,253
+6   placement             +78.8 ps   0          +78.8 ps   -6.7 ps    not run  n/a   14,599
 === ===================== ========== ========== ========== ========== ======== ===== ============
 
 Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
@@ -25,3 +26,4 @@ Records
 - 001_first_synthesis.rst
 - 002_first_placement.rst
 - 004_placement.rst (and run 5)
+- 006_clock_gates.rst
