@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NETLIST ?= build/synth/materon_pcs.v
 SDC_FILE ?= flow/constraints/materon_pcs.sdc
 SIGNOFF_CONFIG := signoff/materon_pcs.toml
@@ -13,7 +14,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: floorplan place cts route final gds picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases ci signoff
+.PHONY: floorplan place cts route final gds picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases clock-gates clock-gates-cases ci signoff
 
 floorplan: $(PNR_DIR)/floorplan.odb
 
@@ -60,6 +61,8 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --placed-def $(PNR_DIR)/place.def
+	python3 scripts/clock_gates.py $(PNR_DIR)/place.v > $(PNR_DIR)/clock_gates.txt || { cat $(PNR_DIR)/clock_gates.txt; exit 1; }
+	@tail -n 1 $(PNR_DIR)/clock_gates.txt
 
 # each case spoils the placed layout and must be caught with its message
 check-floorplan-cases: place
@@ -76,10 +79,28 @@ check-floorplan-cases: place
 	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $(PNR_DIR)/cases/$$name.log | head -1)"; \
 	done
 
+# the gates of a netlist, the flops behind each, and their test enables on scan_en
+clock-gates: $(NETLIST)
+	python3 scripts/clock_gates.py $(NETLIST) | tee $(dir $(NETLIST))clock_gates.txt
+
+# each case breaks a rule of the gates and must be caught with its message
+clock-gates-cases:
+	@mkdir -p build/cases
+	@for netlist in tests/cases/clock_gates_*.v; do \
+	  name=$$(basename $$netlist .v); \
+	  if python3 scripts/clock_gates.py $$netlist > build/cases/$$name.log; then \
+	    echo "$$name: the check passed a broken netlist"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect build/cases/$$name.log; then \
+	    echo "$$name: the check failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect build/cases/$$name.log | head -1)"; \
+	done
+
 equivalence-place: place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/place.v EQUIVALENCE_DIR=build/equivalence/place
 
-ci: test own-checks place $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivalence-place early check-floorplan check-floorplan-cases
+ci: test own-checks clock-gates clock-gates-cases place $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivalence-place early check-floorplan check-floorplan-cases
 
 # the whole sign-off run on the routed layout, then the project's own checks of what it does not measure
 SIGNOFF_CORES ?= 4
