@@ -54,16 +54,23 @@ $(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/cts.hash
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/cts.log
 
 GLOBAL_ROUTE_INPUTS = flow/setup.tcl flow/global_route.tcl $(PNR_DIR)/cts.odb $(CONSTRAINTS)
-DETAILED_ROUTE_INPUTS = flow/setup.tcl flow/detailed_route.tcl $(PNR_DIR)/global_route.odb
+SCAN_HOLD_INPUTS = flow/setup.tcl flow/scan_hold.tcl $(PNR_DIR)/global_route.odb $(CONSTRAINTS)
+DETAILED_ROUTE_INPUTS = flow/setup.tcl flow/detailed_route.tcl $(PNR_DIR)/scan_hold.odb
 
 $(PNR_DIR)/global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(PNR_DIR)/scan_hold.hash: $(SCAN_HOLD_INPUTS) FORCE
+	$(call stamp,$(SCAN_HOLD_INPUTS))
 
 $(PNR_DIR)/detailed_route.hash: $(DETAILED_ROUTE_INPUTS) FORCE
 	$(call stamp,$(DETAILED_ROUTE_INPUTS))
 
 $(PNR_DIR)/global_route.odb: $(PNR_DIR)/global_route.hash
 	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(PNR_DIR)/global_route.log
+
+$(PNR_DIR)/scan_hold.odb: $(PNR_DIR)/scan_hold.hash
+	$(PNR_RUN) flow/scan_hold.tcl 2>&1 | tee $(PNR_DIR)/scan_hold.log
 
 $(PNR_DIR)/detailed_route.odb $(PNR_DIR)/detailed_route.def &: $(PNR_DIR)/detailed_route.hash
 	$(PNR_RUN) flow/detailed_route.tcl 2>&1 | tee $(PNR_DIR)/detailed_route.log
