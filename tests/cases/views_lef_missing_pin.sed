@@ -1,0 +1,1 @@
+/^  PIN ring_in_valid$/,/^  END ring_in_valid$/d

@@ -1,0 +1,1 @@
+s/pin("scan_en")/pin("scan_enable")/
