@@ -13,6 +13,7 @@ MODES := rate_a rate_b
 include tools/pnr.mk
 include tools/sim.mk
 include scripts/checks.mk
+include tools/clocks.mk tools/handoff.mk
 
 .PHONY: floorplan place cts route final gds picture readme-picture test early equivalence-place check-floorplan check-floorplan-cases clock-gates clock-gates-cases ci signoff
 
