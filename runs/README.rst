@@ -15,6 +15,8 @@ Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow D
 4   placement             +50.0 ps   0          +50.0 ps   -6.7 ps    not run  n/a   14,241
 5   placement             +38.2 ps   0          +38.2 ps   -6.7 ps    not run  n/a   14,253
 6   placement             +78.8 ps   0          +78.8 ps   -6.7 ps    not run  n/a   14,599
+7   whole sign-off        +46.4 ps   0          +88.9 ps   -36.7 ps   none     0     15,479
+8   routed, own checks    +64.2 ps   0          not run    +8.8 ps    none     0     n/a
 === ===================== ========== ========== ========== ========== ======== ===== ============
 
 Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
@@ -27,3 +29,4 @@ Records
 - 002_first_placement.rst
 - 004_placement.rst (and run 5)
 - 006_clock_gates.rst
+- 007_first_signoff.rst (and run 8)
