@@ -105,12 +105,14 @@ ci: test own-checks clock-gates clock-gates-cases place $(PNR_DIR)/floorplan.png
 
 # the whole sign-off run on the routed layout, then the project's own checks of what it does not measure
 SIGNOFF_CORES ?= 4
+# --record writes the run's figures to runs/signoff.csv (a run of record only)
+SIGNOFF_FLAGS ?=
 OWN_LAYOUT_CHECKS ?= layout-checks layout-check-cases SCAN_SHIFT_NETLIST=$(PNR_DIR)/final.v SLVT_LAYOUT=$(PNR_DIR)/final.def \
   UTILIZATION_STAGES="$(PNR_DIR)/place.def $(PNR_DIR)/final.def"
 
 signoff: $(NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN|PASS|N/A|SIGNOFF) ' build/signoff.log || status=1; \
 	$(MAKE) -k own-checks $(OWN_LAYOUT_CHECKS) || status=1; \
 	exit $$status
