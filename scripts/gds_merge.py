@@ -50,7 +50,10 @@ def main(argv):
     empty = sorted(masters - found)
     print(f"gds: {len(found)} cells from their layouts, {len(empty)} macros without one ({', '.join(empty)})")
 
-    layout.write(out_file)
+    # no dates in the stream, so that a rebuild from the same inputs gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out_file, options)
     print(f"gds: wrote {out_file}")
     return 0
 
