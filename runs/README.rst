@@ -17,9 +17,13 @@ Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow D
 6   placement             +78.8 ps   0          +78.8 ps   -6.7 ps    not run  n/a   14,599
 7   whole sign-off        +46.4 ps   0          +88.9 ps   -36.7 ps   none     0     15,479
 8   routed, own checks    +64.2 ps   0          not run    +8.8 ps    none     0     n/a
+9   routed, ir alone      +54.3 ps   0          not run    +7.2 ps    none     0     n/a
+10  whole sign-off        +48.5 ps   0          +58.8 ps   +3.3 ps    none     0     n/a
+11  routed, estimate      +21.3 ps   0          not run    +7.4 ps    none     0     n/a
 === ===================== ========== ========== ========== ========== ======== ===== ============
 
-Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
+Runs 9 and 11 give the global-route estimate of the flow, run 10 the sign-off's
+extracted figures. Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
 synthesis at SYMBOLS_PER_CYCLE = 10 is recorded in the record of run 1.
 
 Records
@@ -30,3 +34,4 @@ Records
 - 004_placement.rst (and run 5)
 - 006_clock_gates.rst
 - 007_first_signoff.rst (and run 8)
+- 008_signoff_supply_grid.rst (runs 9, 10 and 11)
