@@ -42,6 +42,14 @@ hours at four cores). Excerpts of its log::
             fail port_buffers: 32 ports meet logic with no buffer or pad between: clk_a, clk_b, ring_in_data[0], ...
     FAIL  slack        60 of 61 items passed
             fail pending/hold/scan_shift/*: nothing fails under the pending row materon_pcs:slack:hold/scan_shift/*: remove the row
+    FAIL  clocks       21 of 24 items passed, 15861 s
+            fail tree/rate_a: clk_a, clk_b: drives 5 registers with no tree between
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row materon_pcs:record: remove the row
+            note: 15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL materon_pcs (not signed off): 24 passed; failed: ir, slack, clocks, record; open: electrical
+
+The run took 15,871 s. Power at the workload: 140.17 mW.
 
 The two failures on pending rows mean that the misses those rows named are
 gone (IR drop 1.77% VDD and 1.81% VSS; scan-shift hold +8.8 ps at FF); the
@@ -67,7 +75,8 @@ synchronizer inputs from u_clocks' other cells in the west to the mux at the
 east edge, on an INVx1. The placement estimate gave these nets no wire
 capacitance (report_net: 0.00), so repair passed them by. The port misses:
 the clock ports meet their root gates directly since the tree stage hangs
-them on the port nets, and repair removed the port buffers of ring_in,
+them on the port nets (which the clocks check also fails: clk_a and clk_b
+drive the mux's 5 flops with no tree between), and repair removed the port buffers of ring_in,
 rx0_valid and ten scan_in ports again.
 
 Run 11 (flow of commit 04828a6)
