@@ -556,7 +556,21 @@ Floorplan
 
 The die is a rectangle 1.3 times as tall as it is wide, sized for 48%
 utilization (standard cells and macros over the core) from the scan-inserted
-netlist and fixed at RTL freeze. The data flows from west to east.
+netlist of the frozen RTL. The cells of that netlist after the scan swap
+take 14,193 um2 and the 11 macros 2,949 um2, so 48% asks for a core of
+35,713 um2. With a margin of 1.08 um on each side and the core 1.3 times as
+tall as the die is wide, the core comes to 165.5 x 216.0 um. Snapped to the
+site and row grid, the outline fixed at RTL freeze is:
+
+========== ============== =============== ===========
+Outline    Width (um)     Height (um)     Area (um2)
+========== ============== =============== ===========
+Die        167.67         218.16          36,578.9
+Core       165.51         216.00          35,750.2
+========== ============== =============== ===========
+
+The floorplan uses these numbers as they stand and no longer sizes the die
+from the netlist. The data flows from west to east.
 
 =================== ==========================================================
 Region              Contents
