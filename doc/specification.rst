@@ -427,6 +427,13 @@ scan_clk  east, center      200 MHz   5000.000          150.000
 Periods are rounded down and uncertainties up. Hold uncertainty is 8 ps on
 every clock. All functional clocks are asynchronous to each other.
 
+Hold must be met with at least 6 ps of slack at both corners in every mode,
+although the sign-off limit is 0. The switch places 256 tiles and is timed
+flat at its top, where hold inside a block reads 4 to 6 ps worse than in the
+block alone, because the top's clock and its parasitics at the tile's edge
+differ from the tile's own constraints. The margin is taken from hold repair
+alone, never from the setup slack that the slow corner needs.
+
 ====== ========= ======= ==================== ========== ========================
 Mode   test_mode scan_en Core registers on    rx clocks  Corners
 ====== ========= ======= ==================== ========== ========================
