@@ -75,7 +75,14 @@ $(PNR_DIR)/scan_hold.odb: $(PNR_DIR)/scan_hold.hash
 $(PNR_DIR)/detailed_route.odb $(PNR_DIR)/detailed_route.def &: $(PNR_DIR)/detailed_route.hash
 	$(PNR_RUN) flow/detailed_route.tcl 2>&1 | tee $(PNR_DIR)/detailed_route.log
 
-FINISH_INPUTS = flow/setup.tcl flow/finish.tcl $(PNR_DIR)/detailed_route.odb
+ECO_INPUTS = flow/setup.tcl flow/eco.tcl $(PNR_DIR)/detailed_route.odb $(CONSTRAINTS)
+$(PNR_DIR)/eco.hash: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def &: $(PNR_DIR)/eco.hash
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco.log
+
+FINISH_INPUTS = flow/setup.tcl flow/finish.tcl $(PNR_DIR)/eco.odb
 $(PNR_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
