@@ -7,52 +7,340 @@ pair, in columns. Each copy passes the packet-buffer bus and the management
 ring from the tile above to the tile below, so a column is built by abutment
 of pbus_out to the next tile's pbus_in and of ring_out to ring_in.
 
+Figures marked *snapshot* were measured on a snapshot of the routed layout of
+the run 11 flow (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+of one routed build), not on a run of record. The command that made each of
+them is named with it, and the same command on the layout of record replaces
+them.
+
 Placement in the chip
 =====================
 
-The SerDes lanes enter on the west edge, lane 0 in the upper half and lane 1
-in the lower half, each with its rx_clk beside its data pins. The clocks,
-resets, test controls, scan ports and the MAC port leave on the east edge,
-the clocks at its center. The packet-buffer bus and the ring enter on the
-north edge within the west 50 um and leave on the south edge straight below,
-bit for bit, so the abutted tiles need no routing between them.
+The tile is a block of 167.67 x 218.16 um (LEF class BLOCK). The SerDes lanes
+enter on the west edge, lane 0 in the upper half and lane 1 in the lower half,
+each with its rx_clk beside its data pins. The clocks, resets, test controls,
+scan ports and the MAC port leave on the east edge, the clocks near its
+center. The packet-buffer bus and the ring enter on the north edge within the
+west 50 um and leave on the south edge straight below, bit for bit, so the
+abutted tiles need no routing between them. The tile's signals are routed on
+M1 to M7, and its supply pins are on M8 and M9.
+
+Pins
+----
+
+The table is read from the LEF abstract that ``make handoff`` wrote from the
+snapshot layout. Offsets run from the tile's lower left corner.
+
+============= ====== ===== ==================== ==============================
+Pins          Edge   Layer Count                Position (um)
+============= ====== ===== ==================== ==============================
+rx1_data,     west   M4    64, 1, 1, 1          y 52.51 to 65.18
+rx1_valid,
+rx_clk1,
+rst_rx1_n
+rx0_data,     west   M4    64, 1, 1, 1          y 149.71 to 162.38
+rx0_valid,
+rx_clk0,
+rst_rx0_n
+mac_block1    east   M4    66                   y 91.63 to 104.11
+scan_out,     east   M4    16, 16               y 105.31 to 112.80
+scan_in
+clk_fab,      east   M4    one each             y 108.38 to 109.73
+clk_b, clk_a,
+scan_clk,
+scan_en,
+test_mode,
+rst_core_n,
+rst_fab_n
+mac_block0,   east   M4    66, 1, 1             y 114.00 to 126.86
+mac_subport,
+mac_valid
+pbus_in       north  M7    300                  x 1.15 to 48.13
+pbus_in       north  M5    276                  x 1.20 to 48.00
+ring_in_*     north  M5    8 data, valid        x 48.14 to 49.30
+ring_in_*     north  M7    8 data, sop          x 48.26 to 49.28
+pbus_out      south  M7    300                  x 1.15 to 48.13
+pbus_out      south  M5    276                  x 1.20 to 48.00
+ring_out_*    south  M5    8 data, valid        x 48.14 to 49.30
+ring_out_*    south  M7    8 data, sop          x 48.26 to 49.28
+VDD           die    M9    8 straps, 1.6 um     x 13.68, pitch 21.6
+VDD           die    M8    20 straps, 1.6 um    y 8.28, pitch 10.8
+VSS           die    M9    8 straps, 1.6 um     x 11.08, pitch 21.6
+VSS           die    M8    20 straps, 1.6 um    y 5.68, pitch 10.8
+============= ====== ===== ==================== ==============================
+
+Every pbus_out and ring_out bit has exactly the x position and layer of its
+pbus_in or ring_in bit, so two tiles placed 218.16 um apart in y meet pin to
+pin. The M9 straps run the whole core height and the M8 straps its whole
+width. The chip's grid joins them from above.
 
 Clocks
 ======
 
 clk_a, clk_b and clk_fab come from chip PLLs and must be balanced at the
-tile's pins across the column. The tile's own clk_fab insertion delay is at
-most 350 ps, matching its neighbours, and its clk_fab port registers lie
-within 30 ps of their mean. rx_clk0 and rx_clk1 come from the SerDes and are
-asynchronous to every other clock. scan_clk is used in scan shift only.
-
+tile's pins across the column. rx_clk0 and rx_clk1 come from the SerDes and
+are asynchronous to every other clock. scan_clk is used in scan shift only.
 All functional clocks must run while any reset is asserted.
 
-Ring addressing
+========= ================= ========== ============================
+Clock     Period (ps)       Pin        Reaches
+========= ================= ========== ============================
+clk_a     888.888           east       the core in rate A
+clk_b     1333.333          east       the core in rate B
+clk_fab   833.333           east       the ring, the feedthrough and
+                                       the MAC port
+rx_clk0   1204.819 (A),     west       lane 0 receive
+          2409.638 (B)
+rx_clk1   1204.819 (A),     west       lane 1 receive
+          2409.638 (B)
+scan_clk  5000              east       every register, in shift
+========= ================= ========== ============================
+
+Insertion and skew
+------------------
+
+Insertion delay runs from the clock pin to the register clock pins, with
+extracted parasitics and propagated clocks, one corner loaded at a time and
+without OCV derates. Skew is the spread of that delay over the tree. The
+figures are *snapshot* figures of ``make clock-check
+CLOCK_LAYOUT=<snapshot>/final.odb CLOCK_DIR=build/handoff_snap11/clocks
+CLOCK_CORNERS="SS TT FF"``. The limits are 350 ps of insertion and 80 ps of
+skew for the core and clk_fab trees (the specification, section Floorplan).
+
+========= ======== ========= ==================== ========= ========
+Clock     Corner   Registers Insertion (ps)       Mean (ps) Skew (ps)
+========= ======== ========= ==================== ========= ========
+clk_a     SS       10,316    241.8 to 258.1       250.9     16.3
+clk_a     TT       10,316    183.5 to 199.7       192.3     16.2
+clk_a     FF       10,316    150.7 to 169.0       161.1     18.3
+clk_b     SS       10,316    246.7 to 263.0       255.8     16.3
+clk_b     TT       10,316    187.3 to 203.5       196.2     16.2
+clk_b     FF       10,316    154.1 to 172.4       164.5     18.3
+clk_fab   SS       1,888     191.6 to 201.3       197.3     9.7
+clk_fab   TT       1,888     144.7 to 155.9       151.9     11.3
+clk_fab   FF       1,888     119.4 to 131.9       127.7     12.5
+rx_clk0   SS       705       117.7 to 122.3       119.8     4.6
+rx_clk0   TT       705       88.0 to 92.4         89.8      4.5
+rx_clk0   FF       705       71.6 to 76.5         73.8      4.9
+rx_clk1   SS       705       119.8 to 124.7       122.5     4.9
+rx_clk1   TT       705       89.5 to 93.4         91.9      3.9
+rx_clk1   FF       705       73.0 to 77.4         75.5      4.4
+scan_clk  SS       13,614    261.6 to 348.7       284.9     87.1
+scan_clk  TT       13,614    195.7 to 250.5       211.9     54.8
+scan_clk  FF       13,614    158.9 to 197.2       172.7     38.3
+========= ======== ========= ==================== ========= ========
+
+clk_a and clk_b reach the core through the glitch-free mux in u_clocks. Its
+root logic (port to mux output) takes 49.8 ps in rate A and 53.9 ps in rate
+B at SS, against 80 ps, and the tree below the mux 208.2 and 209.1 ps,
+against 270 ps. The mux's own five flops on each source sit on the port nets
+at 22.5 ps (SS) and have no limit. The clk_fab and rx figures are the same in
+rate A and rate B. In scan shift all four trees run on
+scan_clk, so its skew is the spread between the trees (core 270.6, rx0 295.5,
+rx1 323.2 and fabric 344.8 ps mean at SS). That mode is only reported.
+
+The clk_fab port registers (both feedthrough ranks, the ring ranks and the MAC
+output rank, 1,322 in all) set the tile's port timing. Their mean insertion is
+197.4 ps at SS, 152.1 ps at TT and 128.0 ps at FF, and none lies more than
+4.4, 6.0 and 7.0 ps from that mean, against 30 ps. Every tile of a column has
+the same insertion, so the chip's clk_fab distribution must deliver one edge
+to every tile's clk_fab pin. The skew that it may leave between two abutted
+tiles is set by the tile-to-tile paths of the load test below (13.9 ps at FF,
+with the lower tile late).
+
+Duty cycle of the core clock
+----------------------------
+
+The mux is built from NAND gates, so that each edge passes one rising and one
+falling transition. The high phase at a pin is half the period plus its fall
+latency less its rise latency. The figures are *snapshot* figures of ``make
+duty-cycle HANDOFF_LAYOUT=<snapshot>/final.odb
+HANDOFF_DIR=build/handoff_snap11``, which times the layout in each rate at
+SS, TT and FF, one corner a session, with extracted parasitics. The clock
+source is taken as exactly 50%. Latencies are without derates, given as the
+early to the late arrival of the edge.
+
+==== ====== ============ ============ ============== ============== =============== ==============
+Rate Corner Mux rise     Mux fall     Register rise  Register fall  High phase, mux High phase,
+            (ps)         (ps)         (ps)           (ps)           output (ps)     registers (ps)
+==== ====== ============ ============ ============== ============== =============== ==============
+A    SS     44.4 to 49.8 42.6 to 47.8 226.5 to 258.1 224.7 to 263.3 442.4           443.2 to 451.8
+A    TT     33.0 to 36.7 31.1 to 34.7 171.4 to 199.7 172.2 to 204.7 442.4           445.9 to 450.2
+A    FF     26.9 to 29.6 24.6 to 27.5 141.7 to 169.0 143.3 to 173.6 442.3           446.2 to 449.5
+B    SS     48.5 to 53.9 44.8 to 49.6 231.4 to 263.0 226.7 to 264.8 662.3           662.0 to 670.7
+B    TT     36.3 to 40.1 32.8 to 36.2 175.3 to 203.5 173.8 to 206.1 662.8           665.7 to 670.0
+B    FF     29.7 to 32.6 26.1 to 28.9 145.0 to 172.4 144.8 to 174.8 662.9           666.3 to 669.5
+==== ====== ============ ============ ============== ============== =============== ==============
+
+The high phases of the table take the late arrival of both edges. The duty
+cycle at the core registers thus lies between 49.86% and 50.83% in rate A and
+between 49.65% and 50.30% in rate B over the three corners. Taking instead
+the early arrival of the closing edge against the late arrival of the opening
+edge at the same register, the shortest phase is 420.8 ps in rate A and
+642.7 ps in rate B at SS, and 395.9 and 618.1 ps with the SDC's 5% derates.
+Both edges pass the same cells, so these are bounds, and the phases of the
+table lie nearer the real ones.
+
+Port budgets
+============
+
+Every input of the tile is timed as driven by BUFx4_ASAP7_75t_R and every
+output as loaded with 10 fF. Budgets other than the west count from the mean
+clock arrival at the port registers, and the minimum input and output delays
+are 0, so hold at the tile's ports is met with no delay outside.
+
+=============== ========= =============================================
+Ports           Clock     Budget outside the tile
+=============== ========= =============================================
+rx0_*, rx1_*    rx clock  input 45% of the rx period, at the rx_clk pin
+mac_*           clk_fab   output 330 ps
+pbus_in         clk_fab   input 450 ps
+pbus_out        clk_fab   output 420 ps
+ring_in_*       clk_fab   input 375 ps
+ring_out_*      clk_fab   output 375 ps
+=============== ========= =============================================
+
+Between two abutted tiles the output budget of the upper one and the input
+budget of the lower one share one clk_fab period. For the packet-buffer bus
+they leave 420 + 450 - 833.3 = 36.7 ps for the wire and the clk_fab skew
+between the tiles. The ring budgets add up to less than the period (375 + 375
+- 833.3 = -83.3 ps), so they compose only through the tile's own slack on
+those paths, which the load test reads.
+
+Resets
+======
+
+The resets are active low. Each is asserted asynchronously into every domain
+that it reaches and released in step with that domain's clock through a
+two-flop synchronizer, so the chip may drive them from any clock or none.
+Every clock must run during a reset.
+
+========== ================================================ ================
+Reset      What it clears                                   Minimum length
+========== ================================================ ================
+rst_rx0_n  lane 0 receive, lane FIFOs 0 and 1 on both sides 7.3 ns
+           and the deskew group that uses them
+rst_rx1_n  lane 1 receive, lane FIFOs 2 and 3 on both sides 7.3 ns
+           and the deskew group that uses them
+rst_core_n the core, both sides of all seven two-clock      7.3 ns
+           FIFOs, and the counter mirror
+rst_fab_n  the whole tile but the feedthrough, and the      7.3 ns
+           configuration, which returns to quiesced in
+           1x100G on clk_a
+========== ================================================ ================
+
+The minimum length is three cycles of the slowest clock that the reset
+clears, the rx clock at 415 MHz in rate B. The core stays in reset until the
+clock mux has settled on clk_a after rst_fab_n. While a reset is asserted the
+port behind it accepts nothing: rx words are ignored, the ring node forwards
+nothing and drives ring_out_valid low, and mac_valid is low. pbus_out keeps
+following pbus_in two clk_fab cycles later through every reset.
+
+Management ring
 ===============
 
 Tiles are addressed by hop count. The ring master sends a request with the
 hop count of the target tile (0 for the first tile on the ring), and every
 tile it passes lowers the count by one. The answer returns on the same ring
 with operation 2 (done) or 3 (error). Every tile adds four clk_fab cycles of
-latency, so a column of n tiles adds 4n cycles.
+latency, so a column of n tiles adds 4n cycles. The packets and the registers
+are given in the interface description (sections Management ring and
+Registers). CONTROL holds quiesce in bit 0 and port_mode in bits 2:1, and
+STATUS reads quiesced in bit 6 and clk_b selected in bit 7.
 
-Rate changes
-============
+Bring-up
+--------
 
-The port is quiesced before a change of port_mode, as the interface
-description sets out. A change between 1x50G and the rate A modes also
-switches the core clock. The SerDes must deliver the new lane rate before
-quiesce is cleared.
+1. Start clk_a, clk_b, clk_fab and both rx clocks, and hold test_mode and
+   scan_en low.
+2. Assert rst_fab_n, rst_core_n, rst_rx0_n and rst_rx1_n for at least 7.3 ns
+   and release them. The tile then reads quiesced, in 1x100G on clk_a, with a
+   MARKER_PERIOD of 1024.
+3. Read STATUS until bit 6 (quiesced) is 1.
+4. Write MARKER_PERIOD if the line uses another marker period.
+5. Write CONTROL with quiesce set and the port_mode of the line (0x1 for
+   1x100G, 0x3 for 2x50G, 0x5 for 1x50G). For 1x50G, read STATUS until bit 7
+   is 1.
+6. Let the SerDes deliver the lane rate of that mode.
+7. Write CONTROL with quiesce clear and the same port_mode.
+8. Read STATUS until bits 3:0 (FEC lanes locked) are 0xF and bits 5:4
+   (sub-ports aligned) are 01, or 11 in 2x50G. Counter reads return an error
+   until bit 8 (counter mirror valid) is 1.
+
+Rate switch
+-----------
+
+A change between 1x50G and the rate A modes switches the core clock between
+clk_b and clk_a. Both clocks must keep running through the switch.
+
+1. Write CONTROL with quiesce set and the old port_mode.
+2. Read STATUS until bit 6 is 1, which takes at most 400 core cycles.
+3. Write CONTROL with quiesce set and the new port_mode.
+4. Read STATUS until bit 7 shows the new clock (1 for clk_b).
+5. Let the SerDes deliver the new lane rate.
+6. Write CONTROL with quiesce clear and the new port_mode, then wait for the
+   lock and alignment bits as in bring-up.
+
+The core clock may stop for up to three cycles of each source while the mux
+switches, and no core clock phase is then shorter than half the clk_a
+period. A write of port_mode while STATUS.quiesced is 0 ends in an error and
+changes nothing.
+
+Power and supply
+================
+
+At the workload of the top-level testbench on the routed netlist, with clk_a
+at its period, the tile takes 140.17 mW (run 10, the power check of ``make
+signoff SIGNOFF_FLAGS=--record``). The figure includes 2.5 mW for each of the
+11 register files, which the sign-off configuration adds to their views.
+
+The static drop of that run is 1.77% of the supply on VDD and 1.81% on VSS,
+against a limit of 3%. The supply was taken at the tile's own pins, every M9
+strap of each net being fed at the ideal voltage, so the drop of the chip's
+grid and bumps down to those straps comes on top. The specification gives the
+static drop as one limit of 3% of the supply and no separate budget for the
+chip. Taking that 3% as the chip's whole static budget from bump to cell, the
+tile's own drop uses 59% of it on VDD and 60% on VSS, which leaves 1.23% and
+1.19% of the supply for the chip's grid down to the tile's M9 straps. These
+figures are of run 10 and were not measured again on the snapshot.
+
+Scan
+====
+
+Scan uses 16 chains, each within one clock domain and ordered by location,
+with scan_en on a buffer tree. Chain n runs from scan_in[n] to scan_out[n].
+The SDFH flops of the kit have only an inverting output, so a chain returns
+its pattern inverted when its flops and inverters add up to an odd count.
+The 31 flops of u_clocks (the mux flops, the synchronizers and the reset
+synchronizers) lie on no chain. The table is a *snapshot* figure, from the
+chain trace that ``make rate-switch-netlist
+RATE_SWITCH_NETLIST=<snapshot>/final.v`` runs first.
+
+=========== ========== =========== ==================
+Chains      Domain     Flops each  Inverted
+=========== ========== =========== ==================
+0 to 11     core       858 or 859  1, 3, 5, 6, 8,
+                                   10 and 11
+12          rx_clk0    703         yes
+13          rx_clk1    703         yes
+14, 15      clk_fab    942         no
+=========== ========== =========== ==================
+
+The chains hold 13,593 flops. To shift, hold test_mode and scan_en high and
+the four resets asserted, give clk_a and clk_b a few cycles so that the core
+mux enables clear, and shift on scan_clk at 200 MHz at most. test_mode puts
+every clock root on scan_clk.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff`` from the routed
-layout. Every timed view is written in a session that has one corner's
-libraries loaded, because with several corners loaded the fast view takes
-the slow corner's delays. Parasitics are extracted from the routed metal in
-each session with the kit's rules.
+``make handoff`` writes the views from the routed layout. ``HANDOFF_LAYOUT``
+names the layout (default ``build/pnr/final.odb``) and ``HANDOFF_DIR`` the
+folder (default ``build/handoff``). The GDS and the netlist are copied from
+the folder of that layout. Every timed view is written in a session that has
+one corner's libraries loaded, because with several corners loaded the fast
+view takes the slow corner's delays. Parasitics are extracted from the routed
+metal in each session with the kit's rules.
 
 =============================== ============================================ ============== ==========
 File                            Contents                                     SDC            Corner
@@ -60,8 +348,9 @@ File                            Contents                                     SDC
 materon_pcs.gds                 the tile's layout, merged with the kit's     none           none
                                 cells
 materon_pcs.lef                 abstract for the chip floorplan, signal pins none           none
-                                on M4 at the east edge and on M5 and M7 at
-                                the north and south edges, supply on M9
+                                on M4 at the east and west edges and on M5
+                                and M7 at the north and south edges, supply
+                                on M8 and M9
 materon_pcs.v                   routed netlist, for chip simulation and      none           none
                                 equivalence
 materon_pcs_rate_a_CORNER.lib   timing model of the tile in rate A           rate_a without SS, TT, FF
@@ -74,70 +363,147 @@ materon_pcs_MODE.sdc            the tile's constraints as timed after the    rat
                                                                              scan_shift
 =============================== ============================================ ============== ==========
 
+The views are checked against the netlist before hand-off: every Liberty view
+and the LEF must carry exactly the netlist's 1,496 port bits, with the same
+directions.
+
+Using the timing views
+----------------------
+
 The Liberty views are written from the SDC without set_driving_cell, so that
 the port driver is not counted into every arc and the chip sees the tile's
-own hold margins. Their clock arcs carry the tile's insertion delay with
-propagated clocks. Path exceptions given with -through or -to are left out
-of the model, so it can be tighter than the tile's own timing. ASAP7 has one
-set of extraction rules, so the three SPEF files hold the same parasitics
-under the names of the corners. The SDC files name the clk_fab port
-registers as reference pins at their mean arrival at SS.
+own hold margins. Each clock pin carries the tile's insertion as clock tree
+path arcs (for clk_fab at SS, 172.4 ps early and 194.1 ps late), and the
+clock-to-output and setup and hold arcs include that insertion. The top must
+therefore be timed with propagated clocks. With ideal clocks the timer takes
+the insertion back out, at its late value at launch and its early value at
+capture, and every tile-to-tile slack then reads better by the spread between
+the two (21.7 ps for clk_fab at SS).
 
-The views are checked against the netlist before hand-off: every Liberty
-view and the LEF must carry exactly the netlist's 1,496 port bits, with the
-same directions.
+Note the following limits of the views:
 
-Every memory in the tile has a typical view only, so the tile's Liberty
-rests partly on derated typical figures. Timing figures that depend on the
-memories are estimates.
+- Every memory in the tile has a typical view only, derated by 10% in the
+  tile's constraints, so the views rest partly on typical figures. Timing
+  figures that depend on the register files are estimates.
+- Path exceptions given with -through or -to are left out of the model, so
+  it can be tighter than the tile's own timing.
+- The SS views give clk_fab and the core clock a minimum period longer than
+  their period (clk_fab 967.2 ps, clk_a 1206.5 ps in the rate A view, clk_b
+  1219.8 ps in the rate B view), although the tile meets setup on every path
+  in its own sign-off timing. A top-level check of minimum period reports
+  these pins as violations. The figure has not been traced to a path and must
+  not be read as the tile's limit.
+- ASAP7 has one set of extraction rules, so the three SPEF files hold the
+  same parasitics under the names of the corners.
+- The SDC files name the clk_fab port registers as reference pins at their
+  mean arrival at SS.
 
-Clock tree check
+Load test of the views
+======================
+
+``make load-test`` loads the views as a top level would and times two tiles
+abutted north to south. It runs ``scripts/top_load_test.tcl`` in the router
+once for each rate at SS and FF, with one Liberty view loaded in each
+session. The script reads the kit's technology LEF and the tile's LEF, places
+the upper tile 218.16 um above the lower one, and requires each of the 594
+joined pin pairs (pbus_out to pbus_in, ring_out_* to ring_in_*) to meet on
+one layer at the shared edge. It then joins both tiles' clk_fab pins to one
+top-level clk_fab port with no wire, propagates the clock, and times every
+path from the upper tile into the lower tile's pbus_in and ring_in_* pins
+with the tile's clk_fab uncertainty (25 ps setup, 8 ps hold). The data nets
+have no wire, only the lower tile's pin load, so the slack is what the wire
+between the tiles and the clk_fab skew between them may take. The script
+fails when a view does not load, a joined pair does not meet, a lower tile
+input has no path from the upper tile, or a slack is negative, and ``make
+load-test-cases`` shows each of these on a spoiled LEF or Liberty view of
+``tests/cases/load_*``.
+
+On the *snapshot* views (``make load-test HANDOFF_DIR=build/handoff_snap11``
+after ``make handoff`` on the snapshot) every pair met, on M5 and M7, and the
+worst tile-to-tile slacks read:
+
+====== ====== ================ =============== ================ ===============
+Rate   Corner pbus setup (ps)  pbus hold (ps)  ring setup (ps)  ring hold (ps)
+====== ====== ================ =============== ================ ===============
+A      SS     512.8            50.6            544.5            84.4
+A      FF     679.6            13.9            683.8            29.4
+B      SS     512.8            50.6            544.5            84.4
+B      FF     679.6            13.9            683.8            29.4
+====== ====== ================ =============== ================ ===============
+
+The rate does not change the clk_fab paths. Setup leaves far more than the
+36.7 ps that the budgets leave for the wire, since the tile's own paths to
+and from its ports take much less than their budgets. Hold binds at FF: the
+lower tile's clk_fab pin may see the edge at most 13.9 ps after the upper
+tile's, less the 4 to 6 ps that flat timing of the top reads worse than the
+tile alone (the specification, section Clocks and modes). A wire between the
+tiles only adds to hold slack. The test shows that the views load and that
+the budgets compose with these views. It is no chip: it has no clock tree, no
+wire and no other tile's view.
+
+Rate-switch test
 ================
 
-``make clock-check`` measures the clock trees of the routed layout in rate_a,
-rate_b and scan_shift, at SS and at FF, one corner loaded at a time, with
-extracted parasitics and propagated clocks. Latency runs from the clock port
-to each clock pin. The limits are those of the specification (Floorplan) and
-hold in rate_a and rate_b. In scan_shift the figures are only reported.
+``make rate-switch-test`` runs the clock switch checks that a chip's test
+program can repeat. It takes the routed netlist from ``RATE_SWITCH_NETLIST``
+and the layout for timing from ``HANDOFF_LAYOUT``, and writes its logs into
+``RATE_SWITCH_DIR`` and ``HANDOFF_DIR``.
 
-Insertion delay, skew and the clk_fab port registers' spread are taken from
-the plain latency of the rising edge, without OCV derates. The report also
-gives the skew with the SDC's derates (late maximum against early minimum)
-for comparison. The core tree is the part below the mux output in u_clocks,
-and its root logic runs from the port to that output. The mux's own
-registers sit on the clk_a and clk_b port trees and have no limit. The clk_fab
-port registers are found from the timed paths of the pbus, ring and MAC
-ports. The register file clock pins are listed with their offset from the
-mean of the registers on the same tree. The duty cycle of the core clock is
-reported at the mux output and at the core registers from the rise and fall
-latencies, for finding DR4 of the design review.
+=========================== ====================================================
+Target                      What it runs
+=========================== ====================================================
+rate-switch                 the u_clocks bench on the RTL of u_clocks
+rate-switch-netlist         the u_clocks bench on the routed netlist
+rate-switch-top             the top-level testbench's rate_switch run (1x100G,
+                            2x50G, 1x50G and back to 1x100G through the ring)
+                            on the RTL and on the routed netlist
+duty-cycle                  the core clock's rise and fall latencies, duty cycle
+                            and shortest phases by STA, both rates, SS, TT, FF
+=========================== ====================================================
 
-The routed layout of the flow at commit 10d5b65 gave the following figures.
+The u_clocks bench switches the core clock 50 times with both sources free
+running, clk_b 0.07% slow of its period so that the sources drift through
+every phase, and fails on any core clock phase under 443.5 ps, on a switch
+that does not happen, on a period that is not the selected source's, and on
+a stop longer than three cycles of each source. It also checks that
+test_mode puts every clock root on scan_clk.
 
-========================= ============ ============ ============ ============
-Figure (ps)               rate_a, SS   rate_a, FF   rate_b, SS   rate_b, FF
-========================= ============ ============ ============ ============
-Core insertion, mean      306.7        184.9        310.5        187.9
-Core insertion, maximum   314.3        190.3        318.1        193.2
-Core skew                 15.7         14.0         15.7         14.0
-Core skew with derates    63.1         40.1         63.6         40.4
-Core root logic           104.5        64.7         107.2        67.1
-Core tree below the mux   209.8        125.5        211.0        126.2
-clk_fab insertion, mean   233.6        142.1        233.6        142.1
-clk_fab skew              11.5         10.5         11.5         10.5
-clk_fab port registers,   7.5          7.1          7.5          7.1
-furthest from the mean
-High phase at the mux     444.7        445.2        665.4        666.5
-output
-High phase at the core    443.8 to     447.6 to     662.9 to     668.1 to
-registers                 446.8        449.1        666.0        669.6
-========================= ============ ============ ============ ============
+On the routed netlist the bench runs on the whole flat tile. The netlist is
+first copied with every cell flavour mapped to the kit's RVT model and with a
+50 ps clock-to-output delay on each flop, so that clock buffers, which have
+no delay in the simulator, cannot race a register. ``scripts/clocks_wrapper.py``
+then writes a ``pcs_clocks`` module that instantiates the tile with its
+other inputs idle and takes the unit's outputs from its cells: the clock
+roots at the outputs of u_clocks' root gates, b_selected at the enable_b
+flop, and the resets at the last flops of the reset synchronizers. select_b
+has no port, so the wrapper forces it at the inputs of the three
+synchronizer flops that carry it in u_clocks. The top-level run reaches the
+same flops through the ring and the CONTROL register. ``make
+rate-switch-cases`` requires the netlist bench to fail on a netlist whose
+enable flops take the rising edge (``tests/cases/rate_switch_*``).
 
-The core root logic misses its 80 ps budget at SS. The tree builder put two
-buffers on each of the clk_a and clk_b port nets ahead of the mux (66 ps at
-SS on clk_a), because the mux's own registers share those nets, and it
-delayed those registers through a chain of about ten more buffers to match
-the core (about 296 ps at SS). Insertion still meets 350 ps, since the tree
-below the mux needs only 210 ps of its 270. Keeping the tree builder off the
-nets from the ports to the mux should recover the budget, but has not been
-tried.
+On the *snapshot* netlist and layout every part passed, and the whole
+``make rate-switch-test`` took 130 s with the simulator's cache filled:
+
+=========================== ======================================== ==========
+Target                      Result                                   Time (s)
+=========================== ======================================== ==========
+rate-switch                 pass on the RTL, longest stop 3.878 ns   0.3
+rate-switch-netlist         pass on the netlist, longest stop        14.5
+                            4.013 ns
+rate-switch-top             pass on the RTL (30,346 checks) and on   63.1
+                            the netlist (30,380 checks), the
+                            netlist bench run again first
+duty-cycle                  six sessions, figures above              110.5
+rate-switch-cases           rising-edge enables caught, core_clk     12.2
+                            high phase of 0.050 ns
+=========================== ======================================== ==========
+
+The simulations run without delays. They show that the mux switches without
+a short phase and that the interlock holds on the netlist as laid out, but
+no real phase: every core clock phase in them is a phase of its source. The
+physical phases come from the duty cycle by STA, which in turn takes the
+sources as exactly 50% and knows nothing of the chip's own clock
+distribution. Neither shows the mux's behaviour under a select that changes
+close to a clock edge at the real flop delays, which the two-flop
+synchronizers are there to absorb.
