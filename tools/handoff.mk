@@ -1,9 +1,12 @@
-# views of the routed tile for the chip, written by the router's timer, for the top Makefile to include
+# views of the routed tile for the chip, their load test and the core clock's duty cycle, for the top Makefile to include
 PNR ?= laypnr
 PNR_DIR ?= build/pnr
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= $(PNR_DIR)/final.odb
+# the stream and the netlist come from the same folder as the layout
+HANDOFF_GDS ?= $(dir $(HANDOFF_LAYOUT))final.gds
+HANDOFF_NETLIST ?= $(dir $(HANDOFF_LAYOUT))final.v
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIBERTY := $(foreach mode,rate_a rate_b,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/materon_pcs_$(mode)_$(corner).lib))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/materon_pcs_$(corner).spef)
@@ -29,11 +32,11 @@ $(HANDOFF_DIR)/materon_pcs.lef: $(HANDOFF_INPUTS)
 $(HANDOFF_DIR)/materon_pcs_%.sdc: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*,SS,sdc,0,sdc_$*)
 
-$(HANDOFF_DIR)/materon_pcs.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/materon_pcs.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/materon_pcs.v: $(PNR_DIR)/final.v
+$(HANDOFF_DIR)/materon_pcs.v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -70,4 +73,92 @@ handoff-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_
 	    echo "$$name: the check failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
 	  fi; \
 	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $(HANDOFF_DIR)/cases/$$name.log | head -n 1)"; \
+	done
+
+# duty cycle of the core clock at the mux output and the core registers, in rate_a and rate_b at every corner
+DUTY_CYCLE_DIR ?= $(HANDOFF_DIR)/duty_cycle
+DUTY_CYCLE_INPUTS = scripts/duty_cycle.tcl scripts/load_corner.tcl $(wildcard flow/constraints/*.sdc)
+
+duty_session = MODE=$(1) CORNER=$(2) LAYOUT=$$(realpath $(3)) REPORT=$$(realpath -m $(4).rpt) FLOW_HOME=$(FLOW_HOME) \
+  $(PNR) -exit scripts/duty_cycle.tcl > $(4).log 2>&1
+
+.PHONY: duty-cycle duty-cycle-cases
+
+duty-cycle: $(HANDOFF_LAYOUT) $(DUTY_CYCLE_INPUTS)
+	@mkdir -p $(DUTY_CYCLE_DIR)
+	@failed=0; \
+	for mode in rate_a rate_b; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    run=$(DUTY_CYCLE_DIR)/$$mode.$$corner; \
+	    rm -f $$run.rpt; \
+	    $(call duty_session,$$mode,$$corner,$(HANDOFF_LAYOUT),$$run) || failed=1; \
+	    if [ -s $$run.rpt ]; then grep '^result:' $$run.rpt; else echo "$$mode $$corner: no report, $$(tail -n 1 $$run.log)"; failed=1; fi; \
+	  done; \
+	done; \
+	cat $(foreach mode,rate_a rate_b,$(foreach corner,$(HANDOFF_CORNERS),$(DUTY_CYCLE_DIR)/$(mode).$(corner).rpt)) \
+	  > $(DUTY_CYCLE_DIR)/duty_cycle.rpt 2>/dev/null || failed=1; \
+	exit $$failed
+
+# the report must fail on a layout whose mux output has lost its name
+duty-cycle-cases: $(HANDOFF_LAYOUT:.odb=.def) $(DUTY_CYCLE_INPUTS)
+	@mkdir -p $(DUTY_CYCLE_DIR)/cases
+	@for case in tests/cases/duty_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  run=$(DUTY_CYCLE_DIR)/cases/$$name; \
+	  sed -f $$case $(HANDOFF_LAYOUT:.odb=.def) > $$run.def; \
+	  if cmp -s $$run.def $(HANDOFF_LAYOUT:.odb=.def); then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  if $(call duty_session,rate_a,SS,$$run.def,$$run); then \
+	    echo "$$name: the report passed a bad layout"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect $$run.log; then \
+	    echo "$$name: the report failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $$run.log | head -n 1)"; \
+	  rm -f $$run.def; \
+	done
+
+# two tiles abutted north to south and timed tile to tile from the views, as a chip's top would read them
+LOAD_TEST_DIR ?= $(HANDOFF_DIR)/load_test
+LOAD_TEST_CORNERS := SS FF
+
+load_session = MODE=$(1) CORNER=$(2) TILE_LEF=$$(realpath $(3)) TILE_LIBERTY=$$(realpath $(4)) REPORT=$$(realpath -m $(5).rpt) \
+  FLOW_HOME=$(FLOW_HOME) $(PNR) -exit scripts/top_load_test.tcl > $(5).log 2>&1
+
+.PHONY: load-test load-test-cases
+
+load-test: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_LIBERTY) scripts/top_load_test.tcl
+	@mkdir -p $(LOAD_TEST_DIR)
+	@failed=0; \
+	for mode in rate_a rate_b; do \
+	  for corner in $(LOAD_TEST_CORNERS); do \
+	    run=$(LOAD_TEST_DIR)/$$mode.$$corner; \
+	    rm -f $$run.rpt; \
+	    $(call load_session,$$mode,$$corner,$(HANDOFF_DIR)/materon_pcs.lef,$(HANDOFF_DIR)/materon_pcs_$${mode}_$$corner.lib,$$run) || failed=1; \
+	    if [ -s $$run.rpt ]; then \
+	      sed -n "s/^\(pbus\|ring\) .*/$$mode $$corner: &/p; /^\(pass\|FAIL\)/p" $$run.rpt; \
+	    else echo "$$mode $$corner: no report, $$(tail -n 1 $$run.log)"; failed=1; fi; \
+	  done; \
+	done; \
+	cat $(foreach mode,rate_a rate_b,$(foreach corner,$(LOAD_TEST_CORNERS),$(LOAD_TEST_DIR)/$(mode).$(corner).rpt)) \
+	  > $(LOAD_TEST_DIR)/load_test.rpt 2>/dev/null || failed=1; \
+	exit $$failed
+
+# each case spoils the LEF or the rate_a SS Liberty and must fail with its message
+load-test-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib scripts/top_load_test.tcl
+	@mkdir -p $(LOAD_TEST_DIR)/cases
+	@for case in tests/cases/load_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  run=$(LOAD_TEST_DIR)/cases/$$name; \
+	  lef=$(HANDOFF_DIR)/materon_pcs.lef; liberty=$(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib; \
+	  case $$name in \
+	    load_lef_*) sed -f $$case $$lef > $$run.lef; cmp -s $$lef $$run.lef && { echo "$$name: the edit changed nothing"; exit 1; }; lef=$$run.lef ;; \
+	    *) sed -f $$case $$liberty > $$run.lib; cmp -s $$liberty $$run.lib && { echo "$$name: the edit changed nothing"; exit 1; }; liberty=$$run.lib ;; \
+	  esac; \
+	  if $(call load_session,rate_a,SS,$$lef,$$liberty,$$run); then \
+	    echo "$$name: the load test passed a spoiled view"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect $$run.log; then \
+	    echo "$$name: the load test failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $$run.log | head -n 1)"; \
 	done

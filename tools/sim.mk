@@ -1,4 +1,4 @@
-# unit testbenches, the rate-switch bench and the four-state reset check, all in the simulator
+# unit testbenches, the rate-switch benches and the four-state reset check, all in the simulator
 SIM_DIR ?= build/sim
 SIM = poppy sim --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps --cache $(SIM_DIR)/cache
 
@@ -32,8 +32,66 @@ unit-tests:
 	  echo "lane_$$test: passed"; \
 	done
 
+# the rate-switch bench of u_clocks and the top-level rate_switch run, each on the RTL and on the routed netlist
+RATE_SWITCH_DIR ?= $(SIM_DIR)
+RATE_SWITCH_NETLIST ?= $(PNR_DIR)/final.v
+RATE_SWITCH_SIM = poppy sim --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps --cache $(RATE_SWITCH_DIR)/cache
+RATE_SWITCH_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v) tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
+# the top-level bench with its packages, from its own file list without the RTL
+TOP_BENCH_FILES = $(filter model/% rtl/%_pkg.sv tb/%.sv,$(filter-out tb/models/%,$(shell cat tb/materon_pcs_tb.f)))
+
+define rate_switch_run
+	@mkdir -p $(RATE_SWITCH_DIR)
+	$(RATE_SWITCH_SIM) $(2) > $(RATE_SWITCH_DIR)/$(1).log 2>&1 || { tail -n 20 $(RATE_SWITCH_DIR)/$(1).log; exit 1; }
+	@grep -q "^BENCH PASS" $(RATE_SWITCH_DIR)/$(1).log || { echo "$(1): no pass line"; tail -n 20 $(RATE_SWITCH_DIR)/$(1).log; exit 1; }
+	@echo "$(1): passed, $$(grep -h -m 1 -o 'longest core_clk phase.*\|[0-9]* checks, [0-9]* failures' $(RATE_SWITCH_DIR)/$(1).log)"
+endef
+
+# a simulation copy of a layout netlist in a folder, flops delayed and every flavour on its RVT model, with pcs_clocks
+# as a wrapper that reads the unit's cells in the flat netlist
+rate_switch_copy = mkdir -p $(2) && python3 scripts/scan_chains.py --netlist $(1) --out $(2) > $(2)/copy.log 2>&1 && \
+  python3 scripts/clocks_wrapper.py --netlist $(2)/netlist.v --out $(2)/pcs_clocks.sv >> $(2)/copy.log 2>&1
+rate_switch_gates = -nospecify $(RATE_SWITCH_CELLS) $(1)/clock_to_q.v $(1)/netlist.v
+
+.PHONY: rate-switch rate-switch-netlist rate-switch-top rate-switch-cases rate-switch-test
+
 rate-switch:
-	$(call sim_run,rate_switch,$(CLOCK_FILES) tb/unit/pcs_clocks_switch_tb.sv --top pcs_clocks_switch_tb,BENCH PASS)
+	$(call rate_switch_run,rate_switch,$(CLOCK_FILES) tb/unit/pcs_clocks_switch_tb.sv --top pcs_clocks_switch_tb)
+
+rate-switch-netlist: $(RATE_SWITCH_NETLIST) scripts/scan_chains.py scripts/clocks_wrapper.py
+	@$(call rate_switch_copy,$<,$(RATE_SWITCH_DIR)/netlist) || { tail -n 5 $(RATE_SWITCH_DIR)/netlist/copy.log; exit 1; }
+	$(call rate_switch_run,rate_switch_netlist,$(call rate_switch_gates,$(RATE_SWITCH_DIR)/netlist) \
+	  $(RATE_SWITCH_DIR)/netlist/pcs_clocks.sv tb/unit/pcs_clocks_switch_tb.sv --top pcs_clocks_switch_tb)
+
+rate-switch-top: rate-switch-netlist
+	$(call rate_switch_run,rate_switch_top,-f tb/materon_pcs_tb.f --top materon_pcs_tb +test=rate_switch)
+	$(call rate_switch_run,rate_switch_top_netlist,$(call rate_switch_gates,$(RATE_SWITCH_DIR)/netlist) \
+	  $(TOP_BENCH_FILES) --top materon_pcs_tb +test=rate_switch)
+
+# each case spoils the routed netlist and the unit bench must fail with its message
+rate-switch-cases: $(RATE_SWITCH_NETLIST) scripts/scan_chains.py scripts/clocks_wrapper.py
+	@for case in tests/cases/rate_switch_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  folder=$(RATE_SWITCH_DIR)/cases/$$name; \
+	  mkdir -p $$folder; \
+	  sed -f $$case $< > $$folder/spoiled.v; \
+	  if cmp -s $< $$folder/spoiled.v; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  $(call rate_switch_copy,$$folder/spoiled.v,$$folder) || { tail -n 5 $$folder/copy.log; exit 1; }; \
+	  if $(RATE_SWITCH_SIM) $(call rate_switch_gates,$$folder) $$folder/pcs_clocks.sv tb/unit/pcs_clocks_switch_tb.sv \
+	    --top pcs_clocks_switch_tb > $$folder/simulation.log 2>&1 && grep -q "^BENCH PASS" $$folder/simulation.log; then \
+	    echo "$$name: the bench passed a spoiled netlist"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect $$folder/simulation.log; then \
+	    echo "$$name: the bench failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $$folder/simulation.log | head -n 1)"; \
+	  rm -f $$folder/spoiled.v $$folder/netlist.v; \
+	done
+
+# the whole rate-switch test: both benches on the RTL and the netlist, and the duty cycle of the layout by STA
+.NOTPARALLEL: rate-switch-test
+rate-switch-test: rate-switch rate-switch-netlist rate-switch-top duty-cycle
 
 # the check must pass on the design and fail once an unknown is forced onto a control output
 reset-xcheck:
