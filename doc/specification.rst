@@ -148,15 +148,40 @@ against the 9.44 that 1x100G needs at the line, a margin of 25%.
 Size
 ----
 
-The specification estimates about 50,000 placed instances and lets S size the
-syndrome and search stages between 10 and 16. The first synthesis at S = 12
-gave 90,226 cells, and S = 10 gave 85,927 (run 1 in the run records). The
-solver takes about 28,000 cells at any S, because each of its 46 processing
-elements holds two general GF(2^10) multipliers, and the syndrome and search
-stages together take about 31,000 at S = 12. No S in the accepted range comes
-near the estimate. S = 10 would come nearest, at a throughput margin of 4.7%
-instead of 25%, and needs a gearbox for beats that are not a multiple of four
-symbols. S stays 12 until that choice is made at RTL freeze.
+The estimate of about 50,000 placed instances was made before the design.
+The frozen RTL at S = 12 synthesizes to 92,603 cells, and the placed layout
+holds about 105,000 instances with the port, repair and hold buffers and the
+clock tree, so the planned size is 92,600 cells after synthesis. S = 10 gave
+85,927 cells (run 1 in the run records), and no S in the accepted range
+comes near the estimate. The solver holds 46 processing elements of two
+general GF(2^10) multipliers each, and the syndrome and search stages are
+sized by S, so these three take about two thirds of the cells at any S.
+
+The cells by unit come from ``scripts/cells_by_unit.py`` on the synthesized
+netlist of the frozen RTL. A gate counts with the unit of the nearest
+register or register file that it feeds.
+
+================== ====== ========= =====
+Unit               Cells  Registers Share
+================== ====== ========= =====
+u_kes              27,321 1,713     29.5%
+u_chien            20,926 2,621     22.6%
+u_syndrome         11,573 1,274     12.5%
+u_deskew           9,036  1,447     9.8%
+u_transcode        5,076  1,188     5.5%
+u_correct          3,471  352       3.7%
+u_lane0, u_lane1   5,275  1,030     5.7%
+u_feedthrough      1,728  1,152     1.9%
+u_counters         1,574  515       1.7%
+u_ring             1,094  420       1.2%
+Memory wrappers    3,781  1,851     4.1%
+u_clocks and top   145    41        0.2%
+Gates to ports     1,603  0         1.7%
+Total              92,603 13,604
+================== ====== ========= =====
+
+The memory wrappers are the four lane FIFOs, the codeword buffer and the MAC
+FIFO, each with its register file and pointers.
 
 Lane receive (u_lane0, u_lane1)
 -------------------------------
