@@ -20,10 +20,17 @@ Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow D
 9   routed, ir alone      +54.3 ps   0          not run    +7.2 ps    none     0     n/a
 10  whole sign-off        +48.5 ps   0          +58.8 ps   +3.3 ps    none     0     n/a
 11  routed, estimate      +21.3 ps   0          not run    +7.4 ps    none     0     n/a
+12  routed, extracted     -193.4 ps  n/a        -193.4 ps  -384.1 ps  none     0     n/a
+13  routed, extracted     +32.0 ps   0          +113.0 ps  +9.5 ps    none     0     n/a
+14  clock tree            -44.4 ps   n/a        not run    +5.2 ps    n/a      n/a   n/a
+15  routed, ECO           +46.3 ps   0          +115.4 ps  +5.7 ps    none     0     n/a
 === ===================== ========== ========== ========== ========== ======== ===== ============
 
 Runs 9 and 11 give the global-route estimate of the flow, run 10 the sign-off's
-extracted figures. Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
+extracted figures. Runs 12, 13 and 15 give the flow's own extraction of the
+routed layout, as the ECO and final stages print it, and run 14 the estimate
+after the clock tree. The sign-off's timing of run 11, read after the table
+was written, is in its record. Run 3 is synthesis only, after the pipelining that run 1 called for. A trial
 synthesis at SYMBOLS_PER_CYCLE = 10 is recorded in the record of run 1.
 
 Records
@@ -35,3 +42,4 @@ Records
 - 006_clock_gates.rst
 - 007_first_signoff.rst (and run 8)
 - 008_signoff_supply_grid.rst (runs 9, 10 and 11)
+- 009_closure_flow.rst (run 11 judged by sign-off, runs 12 to 15)
