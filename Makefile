@@ -107,7 +107,8 @@ ci: test own-checks clock-gates clock-gates-cases place $(PNR_DIR)/floorplan.png
 SIGNOFF_CORES ?= 4
 # --record writes the run's figures to runs/signoff.csv (a run of record only)
 SIGNOFF_FLAGS ?=
-OWN_LAYOUT_CHECKS ?= layout-checks layout-check-cases SCAN_SHIFT_NETLIST=$(PNR_DIR)/final.v SLVT_LAYOUT=$(PNR_DIR)/final.def \
+OWN_LAYOUT_CHECKS ?= layout-checks layout-check-cases clock-check clock-check-cases CLOCK_CORNERS="SS TT FF" \
+  SCAN_SHIFT_NETLIST=$(PNR_DIR)/final.v SLVT_LAYOUT=$(PNR_DIR)/final.def \
   UTILIZATION_STAGES="$(PNR_DIR)/place.def $(PNR_DIR)/final.def"
 
 signoff: $(NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
