@@ -8,6 +8,7 @@ import sys
 
 UTILIZATION = 48.0
 ASPECT = 1.3
+FROZEN_CORE = (165.51, 216.00)
 BAND_WIDTH = 50.0
 HALO = 1.0
 HALO_ROWS = 1.08
@@ -218,11 +219,11 @@ def domain_of(ports):
 def check_settings(report, flow_dir):
     with open(os.path.join(flow_dir, "floorplan.tcl")) as source:
         floorplan = source.read()
-    utilization = re.search(r"^set utilization (\S+)", floorplan, re.M)
-    aspect = re.search(r"^set aspect (\S+)", floorplan, re.M)
-    report.check(utilization and abs(float(utilization.group(1)) * 100 - UTILIZATION) < 1e-6,
-                 f"the flow sizes the die for {UTILIZATION:.0f}% utilization")
-    report.check(aspect and abs(float(aspect.group(1)) - ASPECT) < 1e-6, f"the flow sizes the die at aspect {ASPECT}")
+    width = re.search(r"^set core_width (\S+)", floorplan, re.M)
+    height = re.search(r"^set core_height (\S+)", floorplan, re.M)
+    frozen = width and height and abs(float(width.group(1)) - FROZEN_CORE[0]) < 1e-6 \
+        and abs(float(height.group(1)) - FROZEN_CORE[1]) < 1e-6
+    report.check(frozen, f"the flow takes the core of {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um fixed at RTL freeze")
     layers = []
     for path in glob.glob(os.path.join(flow_dir, "*.tcl")):
         with open(path) as source:
@@ -384,6 +385,8 @@ def check_scan(report, netlist, outputs):
         while frontier:
             net = frontier.pop()
             seen.add(net)
+            if net.startswith("scan_out["):
+                return ("port", net)
             for name, pin in loads.get(net, ()):
                 if name is None:
                     if pin.startswith("scan_out"):
