@@ -452,6 +452,11 @@ scan_clk  east, center      200 MHz   5000.000          150.000
 Periods are rounded down and uncertainties up. Hold uncertainty is 8 ps on
 every clock. All functional clocks are asynchronous to each other.
 
+In scan_shift, scan_en holds every scan flop on its scan input, since the
+kit's SDFH cell takes SI when SE is 1 and D otherwise. Hold is therefore not
+checked at the D inputs of scan flops in that mode, and their setup stays
+timed at the scan period. The scan-shift check simulates every chain.
+
 Hold must be met with at least 6 ps of slack at both corners in every mode,
 although the sign-off limit is 0. The switch places 256 tiles and is timed
 flat at its top, where hold inside a block reads 4 to 6 ps worse than in the

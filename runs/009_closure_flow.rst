@@ -75,8 +75,11 @@ u_ring.mirror[29] through eight BUFx4 hold buffers (280 ps) that the shift
 stage had put on the D input for the path from u_counters.copy_data, which in
 shift is a path between two trees of one clock. With scan_en at 1 a scan
 flop's next state is SI (the cell's function is SE ? SI : D), so in shift the
-D inputs capture nothing: the scan_shift mode now has a false path to the D
-pin of every scan flop, and shift is timed on the chains alone.
+D inputs capture nothing: the scan_shift mode now drops hold at the D pin of
+every scan flop, and shift hold is repaired on the chains alone. A false path
+for setup as well left 724 inputs with no timed path in shift, which the
+early sign-off run of CI failed (constrained, input_delay/scan_shift), so
+setup to those pins stays timed.
 
 Run 13, with that exception, gave rate_a +32.0 ps, rate_b +113.0 ps and
 scan_shift +463.5 ps of setup, and +9.5 ps of hold (*flow extraction*). The
