@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before the RTL was written,
 and a second set of cases was worked through the plan afterwards. Each
 finding below has the case that fails, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
-Findings DR1 to DR11 come from the first review and R1 to R5 from the second.
+Findings DR1 to DR11 come from the first review and R1 to R5 from the second. R6 came from the mutant survivors of the frozen RTL.
 
 Findings
 ========
@@ -145,3 +145,16 @@ Findings
      - serious
      - Three error lists in rotation.
      - bench runs burst and throughput (errors in the first and last beats)
+   * - R6
+     - The syndrome queue has two entries, but the solver pops within a
+       cycle of a codeword's end and the search takes a result at most once
+       in 46 cycles, so at most two ended codewords wait and the second
+       entry (307 flops behind its own clock gate) is never filled. Its
+       valid term and enable can change no output, and mutants there
+       survive every bench.
+     - minor
+     - One queue entry is enough. The RTL is frozen, and the change needs a
+       new synthesis, layout and sign-off run, so it stays open until the
+       next RTL change.
+     - syndrome-queue unit bench (assertion over about 105,000 codewords),
+       mutant survivors 14 and 22

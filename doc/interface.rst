@@ -67,6 +67,35 @@ pbus_out equals pbus_in two clk_fab cycles earlier, in every cycle and in
 every reset. scan_out is driven by the scan chains, which exist only in the
 netlist after scan insertion, and the RTL ties it low.
 
+Latency
+-------
+
+The latency of a codeword runs from the rx_clk edge that samples the SerDes
+word carrying its last bit, on the lane that finishes last, to the clk_fab
+edge that samples mac_valid with its first two blocks. Without a backlog the
+decoder takes a fixed number of core cycles, so the latency follows the core
+clock. The bounds hold while the decoder has no backlog and rx_valid stays
+high, and the bench checks them for every codeword that it decodes in the
+runs named below.
+
+============= =================== ================ ==============================
+Configuration Bound (core cycles) Bound (ns)       Measured (ns), bench run
+============= =================== ================ ==============================
+1x100G        112 to 130          99.6 to 115.6    100.7 to 112.0, workload
+2x50G         112 to 176          99.6 to 156.4    101.0 to 153.1, split
+1x50G         112 to 130          149.3 to 173.3   150.8 to 168.1, rate_b
+============= =================== ================ ==============================
+
+A marker codeword takes about 13 core cycles more than the others, because
+its first blocks follow the marker area. In 2x50G a codeword that finishes
+just after a codeword of the other sub-port waits for that codeword's
+search, up to 46 core cycles more. The rate_switch run checks the same bounds
+in both rates and reached 170.6 ns in rate B, 127.9 cycles of its clk_b,
+which runs 0.07% slow there. A backlog adds the time that a codeword waits
+for the ones ahead of it (up to 159.8 ns in the throughput run, whose line
+runs 30% fast), and a gap in rx_valid delays the lane word that completes a
+codeword.
+
 Management ring
 ===============
 
@@ -169,7 +198,31 @@ A rate change is a write of CONTROL with quiesce set, a read of STATUS until
 quiesced is 1, a write of the new port_mode with quiesce still set, a read of
 STATUS until bit 7 shows the new clock, and a write that clears quiesce. The
 core clock may stop for up to three cycles of each source while the mux
-switches.
+switches. STATUS bit 7 follows within that time and two clk_fab cycles, so a
+STATUS read sent three cycles of each source after the answer to the
+port_mode write already shows the new clock.
+
+A rate change resets nothing. The counters keep their values, and if the
+SerDes carries the same stream on at the new lane rate, the lanes keep their
+lock through it. The rate_switch run makes 50 switches between 1x100G or
+2x50G and 1x50G in this way, with both core clock sources running at
+drifting phases, and checks the decoded blocks after each switch and the
+counters after every tenth.
+
+Writes to MARKER_PERIOD
+-----------------------
+
+MARKER_PERIOD takes a new value only while STATUS.quiesced is 1. A write of a
+new value while it is 0 ends in error, and the lanes stay locked and the
+decoder keeps running. Quiesce leaves the lanes locked, so a write while
+quiesced reaches locked lanes. Each lane completes the spacing that it has
+begun, checks its next marker at the old value and expects every later
+marker at the new one. Lock is then kept or lost by the rules of lane
+receive, so a line that still carries the old period costs a lane its lock
+at the third expected marker in a row that the line does not carry. For a
+line of period 4 and a new value of 1 that is three new spacings after the
+lane's next marker, which the ring run checks for each lane. The line must
+change its period with the register, while the port is quiesced.
 
 Counter mirror
 --------------
@@ -179,24 +232,40 @@ into a mirror on clk_fab, over and over, and a counter read returns the
 mirror. Each copy is taken in one core cycle, so the counters in it are from
 the same cycle. A copy is at most 40 clk_fab cycles old when it is read, in
 either rate. A reset of the core clears the mirror and its valid bit, which
-the first copy after the reset sets again. Reads of a counter while the valid
-bit is 0 end in error. A count that arrives in the same cycle as a copy is in
-that copy or the next one, never lost and never counted twice.
+the first copy after the reset sets again. rst_fab_n resets the core and so
+clears them too, while a rate change clears nothing. Reads of a counter while
+the valid bit is 0 end in error. A count that arrives in the same cycle as a
+copy is in that copy or the next one, never lost and never counted twice.
 
 Requests that meet
 ==================
 
-=========================================== ==================================================
-Case                                        Outcome
-=========================================== ==================================================
-Counter increment and mirror copy together  The copy holds the value before or after, and the
-                                            next copy holds the value after
-Counter read and core reset                 error while the mirror is not valid, else the
-                                            last copy from before the reset
-Write of CONTROL.port_mode while running    error, nothing written
-Ring packet during rst_fab_n                dropped, nothing leaves
-Two FEC lanes report markers of different   the older report is replaced, and the group waits
-periods                                     for a full set of one period
-Both sub-ports offer a beat in one cycle     the deskew alternates between them, starting with
-                                            sub-port 0 after a reset
-=========================================== ==================================================
+The run column names the bench run that shows each outcome.
+
+============================================== ============================================== ==================
+Case                                           Outcome                                        Run
+============================================== ============================================== ==================
+Counter increment and mirror copy together     the copy holds the value before or after, and  workload, rate_b,
+                                               the next copy holds the value after            ring
+Counter read and core reset                    error while the mirror is not valid, else the  ring, resets
+                                               last copy from before the reset
+Write of CONTROL.port_mode while running       error, nothing written                         ring
+Read and write of one register, back to back   the read returns the value before the write,   ring
+                                               and a read in the next packet the new value
+MARKER_PERIOD write and a locked lane          the lane checks its next marker at the old     ring
+                                               spacing and later ones at the new spacing
+Ring packet during rst_fab_n                   dropped, nothing leaves                        resets, reset_all
+rst_fab_n while clk_b is selected              the configuration returns to its reset value,  rate_switch
+                                               STATUS bit 7 reads 0 after the reset, and the
+                                               counters start again from 0
+Quiesce and a codeword in progress             the codeword is completed as aborted and       rate_switch, split
+                                               counted in UNCORRECTED, the decoder finishes
+                                               the others
+Markers of different periods from two lanes    the older report is replaced, and the group    slip
+                                               waits for a full set of one period
+Both sub-ports offer a beat in one cycle       the deskew alternates between them, starting   split
+                                               with sub-port 0 after a reset
+Codewords of both sub-ports at the MAC port    each codeword leaves in one run of words, in   split, resets,
+                                               the order in which the codewords finish        rate_switch
+                                               decoding
+============================================== ============================================== ==================

@@ -297,6 +297,18 @@ ends at least 45 cycles after its first beat and the solver takes a queue
 entry within about 33 cycles. A solver slower than one codeword every 46
 cycles would need the limit lowered to two.
 
+The second queue entry is never occupied. The solver pops an entry no
+earlier than one cycle after the codeword's last beat, and the search takes
+the solver's result no earlier than 33 cycles after that beat and at most
+once in 46 cycles. With at most one beat a cycle and at most two codewords in
+progress, at most 2 + (L - 2)/46 codewords end in any window of L cycles, so
+at most two have ended that the search has not taken, one in the solver and
+one at the queue head. The tail would need a third. The syndrome-queue unit
+bench asserts this over about 105,000 codewords of random 2x50G schedules
+(four seeds), and no run of the top-level testbench fills it either. The
+two mutants of the tail's valid term and clock enable therefore survive, and
+the tail is a sizing fault of the plan (design review, finding R6).
+
 Key-equation solver (u_kes)
 ---------------------------
 
