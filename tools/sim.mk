@@ -26,6 +26,9 @@ unit-tests:
 	$(call sim_run,kes,$(PACKAGES) $(GATE_FILES) rtl/pcs_kes_element.sv rtl/pcs_kes.sv tb/unit/pcs_kes_unit_tb.sv --top pcs_kes_unit_tb,BENCH PASS)
 	$(call sim_run,transcode,$(PACKAGES) rtl/pcs_transcode.sv tb/unit/pcs_transcode_unit_tb.sv --top pcs_transcode_unit_tb,BENCH PASS)
 	$(call sim_run,search_pad,$(SEARCH_FILES) --top pcs_search_pad_tb,BENCH PASS)
+	$(call sim_run,syndrome_queue,$(PACKAGES) $(GATE_FILES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv \
+	  rtl/pcs_syndrome.sv rtl/pcs_codeword_buffer.sv rtl/pcs_kes_element.sv rtl/pcs_kes.sv rtl/pcs_chien.sv rtl/pcs_correct.sv \
+	  tb/unit/pcs_syndrome_queue_tb.sv --top pcs_syndrome_queue_tb,BENCH PASS)
 	@for test in $(LANE_TESTS); do \
 	  $(SIM) $(LANE_FILES) --top pcs_lane_unit_tb +test=$$test > $(SIM_DIR)/lane_$$test.log 2>&1 || { tail -n 20 $(SIM_DIR)/lane_$$test.log; exit 1; }; \
 	  grep -q "pcs_lane_unit_tb: PASS" $(SIM_DIR)/lane_$$test.log || { echo "lane_$$test: no pass line"; exit 1; }; \
