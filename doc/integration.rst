@@ -7,11 +7,11 @@ pair, in columns. Each copy passes the packet-buffer bus and the management
 ring from the tile above to the tile below, so a column is built by abutment
 of pbus_out to the next tile's pbus_in and of ring_out to ring_in.
 
-Figures marked *snapshot* were measured on a snapshot of the routed layout of
-the run 11 flow (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
-of one routed build), not on a run of record. The command that made each of
-them is named with it, and the same command on the layout of record replaces
-them.
+Figures of run 16 were measured on the routed layout that ``make signoff``
+built from a clean checkout of commit ddce3f9. Figures marked *snapshot* were
+measured on a routed layout of the run 11 flow, and the command that made
+each of them is named with it, so that the same command on a later layout
+replaces them.
 
 Placement in the chip
 =====================
@@ -153,9 +153,8 @@ Duty cycle of the core clock
 
 The mux is built from NAND gates, so that each edge passes one rising and one
 falling transition. The high phase at a pin is half the period plus its fall
-latency less its rise latency. The figures are *snapshot* figures of ``make
-duty-cycle HANDOFF_LAYOUT=<snapshot>/final.odb
-HANDOFF_DIR=build/handoff_snap11``, which times the layout in each rate at
+latency less its rise latency. The figures are those of run 16, from ``make
+duty-cycle``, which times the layout in each rate at
 SS, TT and FF, one corner a session, with extracted parasitics. The clock
 source is taken as exactly 50%. Latencies are without derates, given as the
 early to the late arrival of the edge.
@@ -164,20 +163,20 @@ early to the late arrival of the edge.
 Rate Corner Mux rise     Mux fall     Register rise  Register fall  High phase, mux High phase,
             (ps)         (ps)         (ps)           (ps)           output (ps)     registers (ps)
 ==== ====== ============ ============ ============== ============== =============== ==============
-A    SS     44.4 to 49.8 42.6 to 47.8 226.5 to 258.1 224.7 to 263.3 442.4           443.2 to 451.8
-A    TT     33.0 to 36.7 31.1 to 34.7 171.4 to 199.7 172.2 to 204.7 442.4           445.9 to 450.2
-A    FF     26.9 to 29.6 24.6 to 27.5 141.7 to 169.0 143.3 to 173.6 442.3           446.2 to 449.5
-B    SS     48.5 to 53.9 44.8 to 49.6 231.4 to 263.0 226.7 to 264.8 662.3           662.0 to 670.7
-B    TT     36.3 to 40.1 32.8 to 36.2 175.3 to 203.5 173.8 to 206.1 662.8           665.7 to 670.0
-B    FF     29.7 to 32.6 26.1 to 28.9 145.0 to 172.4 144.8 to 174.8 662.9           666.3 to 669.5
+A    SS     45.2 to 50.7 43.4 to 48.6 242.8 to 269.9 240.8 to 275.7 442.3           441.3 to 451.9
+A    TT     33.7 to 37.5 31.7 to 35.3 182.3 to 204.5 182.4 to 208.2 442.3           444.9 to 449.2
+A    FF     27.5 to 30.3 25.1 to 28.0 148.8 to 169.9 149.5 to 174.1 442.2           445.1 to 448.9
+B    SS     45.9 to 51.2 42.3 to 47.0 244.2 to 271.1 239.4 to 273.7 662.5           660.3 to 670.9
+B    TT     34.3 to 38.0 30.9 to 34.2 183.4 to 205.4 181.5 to 206.9 662.9           664.9 to 669.2
+B    FF     28.0 to 30.8 24.6 to 27.2 149.8 to 170.8 148.8 to 173.1 663.1           665.5 to 669.3
 ==== ====== ============ ============ ============== ============== =============== ==============
 
 The high phases of the table take the late arrival of both edges. The duty
-cycle at the core registers thus lies between 49.86% and 50.83% in rate A and
-between 49.65% and 50.30% in rate B over the three corners. Taking instead
+cycle at the core registers thus lies between 49.64% and 50.84% in rate A and
+between 49.52% and 50.32% in rate B over the three corners. Taking instead
 the early arrival of the closing edge against the late arrival of the opening
-edge at the same register, the shortest phase is 420.8 ps in rate A and
-642.7 ps in rate B at SS, and 395.9 and 618.1 ps with the SDC's 5% derates.
+edge at the same register, the shortest phase is 422.1 ps in rate A and
+642.1 ps in rate B at SS, and 395.7 and 616.3 ps with the SDC's 5% derates.
 Both edges pass the same cells, so these are bounds, and the phases of the
 table lie nearer the real ones.
 
@@ -312,9 +311,8 @@ with scan_en on a buffer tree. Chain n runs from scan_in[n] to scan_out[n].
 The SDFH flops of the kit have only an inverting output, so a chain returns
 its pattern inverted when its flops and inverters add up to an odd count.
 The 31 flops of u_clocks (the mux flops, the synchronizers and the reset
-synchronizers) lie on no chain. The table is a *snapshot* figure, from the
-chain trace that ``make rate-switch-netlist
-RATE_SWITCH_NETLIST=<snapshot>/final.v`` runs first.
+synchronizers) lie on no chain. The table is that of run 16, from the chain
+trace of ``make scan-shift`` on its routed netlist.
 
 =========== ========== =========== ==================
 Chains      Domain     Flops each  Inverted
@@ -387,12 +385,10 @@ Note the following limits of the views:
   figures that depend on the register files are estimates.
 - Path exceptions given with -through or -to are left out of the model, so
   it can be tighter than the tile's own timing.
-- The SS views give clk_fab and the core clock a minimum period longer than
-  their period (clk_fab 967.2 ps, clk_a 1206.5 ps in the rate A view, clk_b
-  1219.8 ps in the rate B view), although the tile meets setup on every path
-  in its own sign-off timing. A top-level check of minimum period reports
-  these pins as violations. The figure has not been traced to a path and must
-  not be read as the tile's limit.
+- The minimum period that a view gives a clock pin has not been traced to a
+  path and must not be read as the tile's limit. The snapshot's SS views gave
+  clk_fab 967.2 ps, above its period, and the rate A view of run 16 gives
+  645.3 ps, while the tile meets setup on every path in its own timing.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
   same parasitics under the names of the corners.
 - The SDC files name the clk_fab port registers as reference pins at their
@@ -418,23 +414,23 @@ input has no path from the upper tile, or a slack is negative, and ``make
 load-test-cases`` shows each of these on a spoiled LEF or Liberty view of
 ``tests/cases/load_*``.
 
-On the *snapshot* views (``make load-test HANDOFF_DIR=build/handoff_snap11``
-after ``make handoff`` on the snapshot) every pair met, on M5 and M7, and the
-worst tile-to-tile slacks read:
+On the views of run 16 (``make handoff load-test`` on the routed layout of
+commit ddce3f9) every pair met, on M5 and M7, and the worst tile-to-tile
+slacks read:
 
 ====== ====== ================ =============== ================ ===============
 Rate   Corner pbus setup (ps)  pbus hold (ps)  ring setup (ps)  ring hold (ps)
 ====== ====== ================ =============== ================ ===============
-A      SS     512.8            50.6            544.5            84.4
-A      FF     679.6            13.9            683.8            29.4
-B      SS     512.8            50.6            544.5            84.4
-B      FF     679.6            13.9            683.8            29.4
+A      SS     441.2            160.8           449.9            183.4
+A      FF     631.3            69.5            635.6            77.3
+B      SS     441.2            160.8           449.9            183.4
+B      FF     631.3            69.5            635.6            77.3
 ====== ====== ================ =============== ================ ===============
 
 The rate does not change the clk_fab paths. Setup leaves far more than the
 36.7 ps that the budgets leave for the wire, since the tile's own paths to
 and from its ports take much less than their budgets. Hold binds at FF: the
-lower tile's clk_fab pin may see the edge at most 13.9 ps after the upper
+lower tile's clk_fab pin may see the edge at most 69.5 ps after the upper
 tile's, less the 4 to 6 ps that flat timing of the top reads worse than the
 tile alone (the specification, section Clocks and modes). A wire between the
 tiles only adds to hold slack. The test shows that the views load and that
@@ -454,9 +450,9 @@ Target                      What it runs
 =========================== ====================================================
 rate-switch                 the u_clocks bench on the RTL of u_clocks
 rate-switch-netlist         the u_clocks bench on the routed netlist
-rate-switch-top             the top-level testbench's rate_switch run (1x100G,
-                            2x50G, 1x50G and back to 1x100G through the ring)
-                            on the RTL and on the routed netlist
+rate-switch-top             the top-level testbench's rate_switch run (50
+                            switches between rate A and rate B through the
+                            ring) on the RTL and on the routed netlist
 duty-cycle                  the core clock's rise and fall latencies, duty cycle
                             and shortest phases by STA, both rates, SS, TT, FF
 =========================== ====================================================
@@ -482,8 +478,7 @@ same flops through the ring and the CONTROL register. ``make
 rate-switch-cases`` requires the netlist bench to fail on a netlist whose
 enable flops take the rising edge (``tests/cases/rate_switch_*``).
 
-On the *snapshot* netlist and layout every part passed, and the whole
-``make rate-switch-test`` took 130 s with the simulator's cache filled:
+On the routed netlist and layout of run 16 every part passed:
 
 =========================== ======================================== ==========
 Target                      Result                                   Time (s)
@@ -491,11 +486,10 @@ Target                      Result                                   Time (s)
 rate-switch                 pass on the RTL, longest stop 3.878 ns   0.3
 rate-switch-netlist         pass on the netlist, longest stop        14.5
                             4.013 ns
-rate-switch-top             pass on the RTL (30,346 checks) and on   63.1
-                            the netlist (30,380 checks), the
-                            netlist bench run again first
-duty-cycle                  six sessions, figures above              110.5
-rate-switch-cases           rising-edge enables caught, core_clk     12.2
+rate-switch-top             pass on the RTL (140,826 checks) and on  n/a
+                            the netlist (140,199 checks)
+duty-cycle                  six sessions, figures above              n/a
+rate-switch-cases           rising-edge enables caught, core_clk     n/a
                             high phase of 0.050 ns
 =========================== ======================================== ==========
 
