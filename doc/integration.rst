@@ -29,7 +29,7 @@ Pins
 ----
 
 The table is read from the LEF abstract that ``make handoff`` wrote from the
-snapshot layout. Offsets run from the tile's lower left corner.
+layout of run 16. Offsets run from the tile's lower left corner.
 
 ============= ====== ===== ==================== ==============================
 Pins          Edge   Layer Count                Position (um)
@@ -102,50 +102,51 @@ Insertion and skew
 Insertion delay runs from the clock pin to the register clock pins, with
 extracted parasitics and propagated clocks, one corner loaded at a time and
 without OCV derates. Skew is the spread of that delay over the tree. The
-figures are *snapshot* figures of ``make clock-check
-CLOCK_LAYOUT=<snapshot>/final.odb CLOCK_DIR=build/handoff_snap11/clocks
-CLOCK_CORNERS="SS TT FF"``. The limits are 350 ps of insertion and 80 ps of
-skew for the core and clk_fab trees (the specification, section Floorplan).
+figures are those of run 16, from ``make clock-check CLOCK_CORNERS="SS TT
+FF"``, which ``make signoff`` runs. The limits are 350 ps of insertion and
+80 ps of skew for the core and clk_fab trees (the specification, section
+Floorplan).
 
 ========= ======== ========= ==================== ========= ========
 Clock     Corner   Registers Insertion (ps)       Mean (ps) Skew (ps)
 ========= ======== ========= ==================== ========= ========
-clk_a     SS       10,316    241.8 to 258.1       250.9     16.3
-clk_a     TT       10,316    183.5 to 199.7       192.3     16.2
-clk_a     FF       10,316    150.7 to 169.0       161.1     18.3
-clk_b     SS       10,316    246.7 to 263.0       255.8     16.3
-clk_b     TT       10,316    187.3 to 203.5       196.2     16.2
-clk_b     FF       10,316    154.1 to 172.4       164.5     18.3
-clk_fab   SS       1,888     191.6 to 201.3       197.3     9.7
-clk_fab   TT       1,888     144.7 to 155.9       151.9     11.3
-clk_fab   FF       1,888     119.4 to 131.9       127.7     12.5
-rx_clk0   SS       705       117.7 to 122.3       119.8     4.6
-rx_clk0   TT       705       88.0 to 92.4         89.8      4.5
-rx_clk0   FF       705       71.6 to 76.5         73.8      4.9
-rx_clk1   SS       705       119.8 to 124.7       122.5     4.9
-rx_clk1   TT       705       89.5 to 93.4         91.9      3.9
-rx_clk1   FF       705       73.0 to 77.4         75.5      4.4
-scan_clk  SS       13,614    261.6 to 348.7       284.9     87.1
-scan_clk  TT       13,614    195.7 to 250.5       211.9     54.8
-scan_clk  FF       13,614    158.9 to 197.2       172.7     38.3
+clk_a     SS       10,316    258.1 to 269.9       263.1     11.8
+clk_a     TT       10,316    193.7 to 204.5       199.4     10.8
+clk_a     FF       10,316    156.7 to 169.9       165.1     13.2
+clk_b     SS       10,316    259.3 to 271.1       264.4     11.8
+clk_b     TT       10,316    194.6 to 205.4       200.3     10.8
+clk_b     FF       10,316    157.6 to 170.8       166.0     13.2
+clk_fab   SS       1,888     191.4 to 200.2       196.8     8.8
+clk_fab   TT       1,888     146.8 to 153.9       150.9     7.1
+clk_fab   FF       1,888     122.8 to 128.9       126.3     6.1
+rx_clk0   SS       705       116.1 to 119.5       117.9     3.4
+rx_clk0   TT       705       85.9 to 90.3         88.4      4.4
+rx_clk0   FF       705       69.4 to 74.5         72.4      5.1
+rx_clk1   SS       705       119.5 to 122.9       121.0     3.4
+rx_clk1   TT       705       88.4 to 92.8         91.0      4.4
+rx_clk1   FF       705       71.4 to 77.1         74.9      5.7
+scan_clk  SS       13,614    271.8 to 442.3       n/a       170.5
+scan_clk  TT       13,614    201.7 to 309.3       n/a       107.6
+scan_clk  FF       13,614    161.9 to 234.9       n/a       73.0
 ========= ======== ========= ==================== ========= ========
 
 clk_a and clk_b reach the core through the glitch-free mux in u_clocks. Its
-root logic (port to mux output) takes 49.8 ps in rate A and 53.9 ps in rate
-B at SS, against 80 ps, and the tree below the mux 208.2 and 209.1 ps,
-against 270 ps. The mux's own five flops on each source sit on the port nets
-at 22.5 ps (SS) and have no limit. The clk_fab and rx figures are the same in
-rate A and rate B. In scan shift all four trees run on
-scan_clk, so its skew is the spread between the trees (core 270.6, rx0 295.5,
-rx1 323.2 and fabric 344.8 ps mean at SS). That mode is only reported.
+root logic (port to mux output) takes 50.7 ps in rate A and 51.2 ps in rate
+B at SS, against 80 ps, and the tree below the mux 219.2 and 219.9 ps,
+against 270 ps. Each clock port drives one buffer beside its pin, which feeds
+the root gates and the mux's own five flops on that source (21.8 ps at SS).
+The clk_fab and rx figures are the same in rate A and rate B. In scan shift
+all four trees run on scan_clk, so its skew is the spread between the trees
+(core 276.8, rx0 368.6, rx1 362.3 and fabric 438.9 ps mean at SS). That mode
+is only reported.
 
 The clk_fab port registers (both feedthrough ranks, the ring ranks and the MAC
 output rank, 1,322 in all) set the tile's port timing. Their mean insertion is
-197.4 ps at SS, 152.1 ps at TT and 128.0 ps at FF, and none lies more than
-4.4, 6.0 and 7.0 ps from that mean, against 30 ps. Every tile of a column has
+197.2 ps at SS, 151.2 ps at TT and 126.5 ps at FF, and none lies more than
+5.4, 4.4 and 3.7 ps from that mean, against 30 ps. Every tile of a column has
 the same insertion, so the chip's clk_fab distribution must deliver one edge
 to every tile's clk_fab pin. The skew that it may leave between two abutted
-tiles is set by the tile-to-tile paths of the load test below (13.9 ps at FF,
+tiles is set by the tile-to-tile paths of the load test below (69.5 ps at FF,
 with the lower tile late).
 
 Duty cycle of the core clock
