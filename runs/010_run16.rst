@@ -43,13 +43,25 @@ Excerpts of ``build/signoff.log``::
     PASS  drc          3 of 3 items passed, 9734 s
     PASS  mutants      2 of 2 items passed, 10231 s
 
-When this record was written, 3 h 45 min into the run, the checks clocks,
-sdc, constrained, exceptions, goals and record had not yet reported, and the
-timing audit of scan_shift at SS was still running. The record check cannot
-pass on this run, so its verdict will be SIGNOFF FAIL at best. The clocks
-check, which run 10 failed because clk_a and clk_b drove the mux's flops with
-no tree between, has no verdict in this record; the project's clock check
-reads those flops 21.8 ps behind the buffer at each clock port (SS).
+The run ended after 14,078 s::
+
+    PASS  clocks       24 of 24 items passed, 14072 s
+    PASS  exceptions   3 of 3 items passed, 14072 s
+            note: not proved here, and so in need of the project's proof or assertion: the multicycle
+            paths, or false paths inside one clock, at flow/constraints/materon_pcs.sdc:171
+    PASS  constrained  26 of 26 items passed, 14078 s
+    PASS  sdc          34 of 34 items passed, 14078 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       15 of 17 items passed, 0 s
+            fail excepted_endpoints: 16856, recorded as 3343 (within 0.02)
+            fail exceptions: 31, recorded as 30 (within 0.02)
+    SIGNOFF FAIL materon_pcs (not signed off): 27 passed; failed: record
+
+Every check but record passes. record compares with run 10's figures, and
+the new shift exception (hold at the scan flops' D inputs, line 171, whose
+proof is the cell's function, in the specification, section Clocks and
+modes) adds one exception and 13,513 excepted endpoints. A run with
+``--record`` writes the new figures. Power at the workload is 140.66 mW.
 
 The electrical check, which run 10 failed on 9 slew pins of the clock mux's
 select nets and on 32 ports without a buffer, passes: repair now sees those
@@ -84,7 +96,7 @@ Hold, FF, functional    +3.3 ps          +7.0 ps
 Hold, FF, scan_shift    +8.8 ps          +9.9 ps
 Slew misses             9 pins           none
 Ports without buffer    32               none
-Clocks check            fail             not reported
+Clocks check            fail             pass
 ======================= ================ ================
 
 Own checks
