@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 16: whole sign-off on a clean clone
-======================================
+=======================================
 
 Run 16 is the frozen RTL of commit 0740f92 with the flow of commit ddce3f9.
 ``make signoff`` rebuilt synthesis and the layout in a clean clone with its
