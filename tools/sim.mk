@@ -9,6 +9,9 @@ GATE_FILES = $(KIT_CELLS) rtl/pcs_clock_gate.sv
 CLOCK_FILES = rtl/pcs_clock_nand2.sv rtl/pcs_clock_nand3.sv rtl/pcs_clock_mux2.sv rtl/pcs_sync2.sv rtl/pcs_reset_sync.sv rtl/pcs_clocks.sv
 LANE_FILES = $(PACKAGES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv rtl/pcs_sync2.sv rtl/pcs_lane_lock.sv rtl/pcs_lane_rx.sv rtl/pcs_lane_fifo.sv rtl/pcs_deskew_slot.sv rtl/pcs_deskew_group.sv rtl/pcs_deskew.sv tb/unit/pcs_lane_tb_pkg.sv tb/unit/pcs_lane_unit_tb.sv
 LANE_TESTS = lanes100g stall100g lanes50g2 lanes50g1 slip100g slip50g2 miss100g quiesce100g reset100g reset50g2 overflow100g skew100g skew50g2 throughput throughput50g2
+SYNDROME_QUEUE_FILES = $(PACKAGES) $(GATE_FILES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv \
+  rtl/pcs_syndrome.sv rtl/pcs_codeword_buffer.sv rtl/pcs_kes_element.sv rtl/pcs_kes.sv rtl/pcs_chien.sv rtl/pcs_correct.sv \
+  tb/unit/pcs_syndrome_queue_tb.sv
 SEARCH_FILES = model/pcs_model_pkg.sv $(PACKAGES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv rtl/pcs_codeword_buffer.sv rtl/pcs_chien.sv rtl/pcs_correct.sv tb/unit/pcs_search_pad_tb.sv
 
 # a run passes on exit 0 with its pass line
@@ -19,20 +22,36 @@ define sim_run
 	@echo "$(1): passed"
 endef
 
-.PHONY: unit-tests rate-switch reset-xcheck own-checks
+.PHONY: unit-tests unit-test-cases rate-switch reset-xcheck own-checks
 
 unit-tests:
 	$(call sim_run,decoder,-f tb/unit/pcs_decoder_unit.f --top pcs_decoder_unit_tb,BENCH PASS)
 	$(call sim_run,kes,$(PACKAGES) $(GATE_FILES) rtl/pcs_kes_element.sv rtl/pcs_kes.sv tb/unit/pcs_kes_unit_tb.sv --top pcs_kes_unit_tb,BENCH PASS)
 	$(call sim_run,transcode,$(PACKAGES) rtl/pcs_transcode.sv tb/unit/pcs_transcode_unit_tb.sv --top pcs_transcode_unit_tb,BENCH PASS)
 	$(call sim_run,search_pad,$(SEARCH_FILES) --top pcs_search_pad_tb,BENCH PASS)
-	$(call sim_run,syndrome_queue,$(PACKAGES) $(GATE_FILES) tb/models/fakeregfile_128x64.sv rtl/pcs_regfile_128x64.sv \
-	  rtl/pcs_syndrome.sv rtl/pcs_codeword_buffer.sv rtl/pcs_kes_element.sv rtl/pcs_kes.sv rtl/pcs_chien.sv rtl/pcs_correct.sv \
-	  tb/unit/pcs_syndrome_queue_tb.sv --top pcs_syndrome_queue_tb,BENCH PASS)
+	$(call sim_run,syndrome_queue,$(SYNDROME_QUEUE_FILES) --top pcs_syndrome_queue_tb,BENCH PASS)
 	@for test in $(LANE_TESTS); do \
 	  $(SIM) $(LANE_FILES) --top pcs_lane_unit_tb +test=$$test > $(SIM_DIR)/lane_$$test.log 2>&1 || { tail -n 20 $(SIM_DIR)/lane_$$test.log; exit 1; }; \
 	  grep -q "pcs_lane_unit_tb: PASS" $(SIM_DIR)/lane_$$test.log || { echo "lane_$$test: no pass line"; exit 1; }; \
 	  echo "lane_$$test: passed"; \
+	done
+
+# each case spoils the syndrome unit's RTL, and the queue bench must fail with the case's message
+unit-test-cases:
+	@mkdir -p $(SIM_DIR)/cases
+	@for case in tests/cases/syndrome_queue_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  spoiled=$(SIM_DIR)/cases/$$name.sv; \
+	  sed -f $$case rtl/pcs_syndrome.sv > $$spoiled; \
+	  if cmp -s rtl/pcs_syndrome.sv $$spoiled; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  if $(SIM) $(subst rtl/pcs_syndrome.sv,$$spoiled,$(SYNDROME_QUEUE_FILES)) --top pcs_syndrome_queue_tb \
+	    > $(SIM_DIR)/cases/$$name.log 2>&1 && grep -q "BENCH PASS" $(SIM_DIR)/cases/$$name.log; then \
+	    echo "$$name: the bench passed a spoiled unit"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect $(SIM_DIR)/cases/$$name.log; then \
+	    echo "$$name: the bench failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $(SIM_DIR)/cases/$$name.log | head -n 1)"; \
 	done
 
 # the rate-switch bench of u_clocks and the top-level rate_switch run, each on the RTL and on the routed netlist
@@ -104,4 +123,4 @@ reset-xcheck:
 	@grep -q "BENCH FAIL" $(SIM_DIR)/reset_xcheck_injected.log
 	@echo "reset_xcheck: injected unknown caught"
 
-own-checks: unit-tests rate-switch reset-xcheck
+own-checks: unit-tests unit-test-cases rate-switch reset-xcheck
