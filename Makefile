@@ -101,7 +101,7 @@ clock-gates-cases:
 equivalence-place: place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/place.v EQUIVALENCE_DIR=build/equivalence/place
 
-ci: test own-checks clock-gates clock-gates-cases place $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivalence-place early check-floorplan check-floorplan-cases
+ci: test own-checks clock-gates clock-gates-cases place scan-enables scan-enables-cases $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivalence-place early check-floorplan check-floorplan-cases
 
 # the whole sign-off run on the routed layout, then the project's own checks of what it does not measure
 SIGNOFF_CORES ?= 4

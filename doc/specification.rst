@@ -306,7 +306,12 @@ at most two have ended that the search has not taken, one in the solver and
 one at the queue head. The tail would need a third. The syndrome-queue unit
 bench asserts this over about 105,000 codewords of random 2x50G schedules
 (four seeds), and no run of the top-level testbench fills it either. The
-two mutants of the tail's valid term and clock enable therefore survive, and
+bench fails on a unit that sends a codeword ending in the cycle of a pop to
+the tail (case syndrome_queue_end_on_pop of make unit-test-cases, caught at
+cycle 172). With the admission limit taken out, so that ready follows the
+free segments alone, the bench still saw the tail unused over 13,401
+codewords, as the argument expects, since it rests on the two sub-ports and
+not on the limit. The two mutants of the tail's valid term and clock enable therefore survive, and
 the tail is a sizing fault of the plan (design review, finding R6).
 
 Key-equation solver (u_kes)
@@ -467,7 +472,12 @@ every clock. All functional clocks are asynchronous to each other.
 In scan_shift, scan_en holds every scan flop on its scan input, since the
 kit's SDFH cell takes SI when SE is 1 and D otherwise. Hold is therefore not
 checked at the D inputs of scan flops in that mode, and their setup stays
-timed at the scan period. The scan-shift check simulates every chain.
+timed at the scan period. This false path inside scan_clk rests on two layout
+checks of the routed netlist (section Layout checks). The scan-enable check
+traces the SE pin of every scan flop back to the scan_en port through buffers
+and inverter pairs alone, so the mode's case analysis holds each at 1. The
+scan-shift check then shifts a pattern through all 16 chains and gets it
+back.
 
 Hold must be met with at least 6 ps of slack at both corners in every mode,
 although the sign-off limit is 0. The switch places 256 tiles and is timed
@@ -656,14 +666,17 @@ a buffer tree.
 Layout checks
 =============
 
-Sign-off does not measure the scan shift, the share of SLVT cells or the
-utilization, so three checks of the project cover them. Each prints one
+Sign-off does not measure the scan enables, the scan shift, the share of
+SLVT cells or the utilization, so four checks of the project cover them. Each prints one
 result line, PASS or FAIL with its figure, and fails on an input that it
 cannot read as well as on a figure out of bounds.
 
 =============== =============== ================================================
 Target          Make target     Limit
 =============== =============== ================================================
+Scan enables    scan-enables    every SE pin of a scan flop or clock gate driven
+                                from scan_en through buffers and an even number
+                                of inverters
 Scan shift      scan-shift      16 chains, each returning the pattern after
                                 exactly its length, all scan flops on a chain
 SLVT share      slvt-share      25% of the standard cells at most
@@ -671,9 +684,19 @@ Utilization     utilization     48% within 0.5 points and aspect 1.3 within
                                 0.01, after the floorplan and the scan swap
 =============== =============== ================================================
 
-The checks take the placed layout by default. SCAN_SHIFT_NETLIST,
-SLVT_LAYOUT, UTILIZATION_START and UTILIZATION_STAGES name the files of a
-later stage. The target layout-checks runs all three.
+The checks take the placed layout by default. SCAN_SHIFT_NETLIST (which
+the scan-enable check also reads), SLVT_LAYOUT, UTILIZATION_START and
+UTILIZATION_STAGES name the files of a later stage. The target layout-checks
+runs all four, and make signoff runs them on the routed layout.
+
+Scan enables
+------------
+
+Each SE pin of an SDFH flop or an ICG cell is followed back through buffer
+and inverter cells to the net that drives them. That net must be the scan_en
+port, reached through an even number of inverters. Any other source (a
+constant, another port or a logic cell) fails the check, since case analysis
+of scan_en would then not reach the pin.
 
 Scan shift
 ----------
@@ -720,6 +743,7 @@ the matching expect file.
 ========================== ===================================== ==============================
 Case                       Edit                                  Caught by
 ========================== ===================================== ==============================
+scan_enable_moved          SE of core_idle on rst_core_n         the scan-enable check
 scan_broken_link           SI of core_idle tied low              the trace, a chain stops
 scan_capture_enabled       SE of core_idle tied low              the testbench, one chain wrong
 slvt_flipped_flavours      INVx1, SDFHx1, XOR2x2 and AO32x1 in   the share, 47.80%

@@ -8,7 +8,7 @@ SLVT_LAYOUT ?= $(PNR_DIR)/place.def
 UTILIZATION_START ?= $(PNR_DIR)/floorplan.def
 UTILIZATION_STAGES ?= $(PNR_DIR)/place.def
 
-.PHONY: slvt-share utilization layout-checks scan-shift-cases slvt-share-cases utilization-cases layout-check-cases
+.PHONY: scan-enables slvt-share utilization layout-checks scan-shift-cases scan-enables-cases slvt-share-cases utilization-cases layout-check-cases
 
 slvt-share: $(SLVT_LAYOUT) scripts/slvt_share.py
 	python3 scripts/slvt_share.py $<
@@ -16,7 +16,13 @@ slvt-share: $(SLVT_LAYOUT) scripts/slvt_share.py
 utilization: $(UTILIZATION_START) $(UTILIZATION_STAGES) scripts/utilization.py
 	python3 scripts/utilization.py --platform $(FLOW_HOME)/platforms/asap7 --start $(UTILIZATION_START) $(UTILIZATION_STAGES)
 
-layout-checks: scan-shift slvt-share utilization
+# the case analysis of scan_shift holds every SE pin at 1, which the mode's hold exception at the scan flops' D pins rests on
+SCAN_ENABLE_NETLIST ?= $(SCAN_SHIFT_NETLIST)
+
+scan-enables: $(SCAN_ENABLE_NETLIST) scripts/scan_enables.py scripts/clock_gates.py
+	python3 scripts/scan_enables.py $<
+
+layout-checks: scan-enables scan-shift slvt-share utilization
 
 # $(call spoil,CASE,INPUT,CHECK) runs CHECK on INPUT as edited by tests/cases/CASE.sed, named $$spoiled in CHECK,
 # and requires it to fail with the message of tests/cases/CASE.expect
@@ -35,10 +41,13 @@ scan-shift-cases: $(SCAN_SHIFT_NETLIST)
 	$(call spoil,scan_broken_link,$<,$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$$spoiled SCAN_SHIFT_DIR=$(CASES_DIR)/scan_broken_link)
 	$(call spoil,scan_capture_enabled,$<,$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$$spoiled SCAN_SHIFT_DIR=$(CASES_DIR)/scan_capture_enabled)
 
+scan-enables-cases: $(SCAN_ENABLE_NETLIST)
+	$(call spoil,scan_enable_moved,$<,python3 scripts/scan_enables.py $$spoiled)
+
 slvt-share-cases: $(SLVT_LAYOUT)
 	$(call spoil,slvt_flipped_flavours,$<,python3 scripts/slvt_share.py $$spoiled)
 
 utilization-cases: $(UTILIZATION_START)
 	$(call spoil,utilization_upsized_flops,$<,python3 scripts/utilization.py --platform $(FLOW_HOME)/platforms/asap7 --start $$spoiled)
 
-layout-check-cases: scan-shift-cases slvt-share-cases utilization-cases
+layout-check-cases: scan-enables-cases scan-shift-cases slvt-share-cases utilization-cases
