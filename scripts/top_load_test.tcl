@@ -3,13 +3,13 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set lef $::env(TILE_LEF)
 set liberty $::env(TILE_LIBERTY)
+set constraints [list $::env(TILE_SDC) $::env(SHIFT_SDC)]
 set report $::env(REPORT)
 set directory [file dirname $report]
 file mkdir $directory
 set_thread_count 4
 
-# clk_fab and the interface budgets in ps, as the tile's constraints set them
-set period 833.333
+# the interface budgets in ps, as the tile's constraints set them
 set setup_uncertainty 25.0
 set hold_uncertainty 8.0
 set budgets {pbus {420 450} ring {375 375}}
@@ -45,6 +45,83 @@ if {![llength [get_lib_cells -quiet */materon_pcs]]} {
   stop "the Liberty $liberty holds no cell materon_pcs"
 }
 
+# the tile's clocks as the hand-off constraints create them, scan_clk from those of scan shift
+set periods {}
+foreach file $constraints {
+  if {[catch {open $file} channel]} {
+    stop "the SDC $file does not open: $channel"
+  }
+  set text [read $channel]
+  close $channel
+  set created [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]$} $text]
+  if {[llength $created] / 4 != [llength [regexp -all -inline -line {^create_clock } $text]] || ![llength $created]} {
+    stop "the SDC $file has create_clock lines that the test cannot read"
+  }
+  foreach {-> name clock_period port} $created {
+    if {![dict exists $periods $port]} {
+      dict set periods $port $clock_period
+    }
+  }
+}
+if {![dict exists $periods clk_fab]} {
+  stop "the SDC [lindex $constraints 0] creates no clk_fab"
+}
+set period [dict get $periods clk_fab]
+
+# each clock pin of the view, and each port that the constraints clock, needs a minimum period and a high and low pulse width
+proc group_at {text start} {
+  set depth 0
+  set length [string length $text]
+  for {set index $start} {$index < $length} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {incr depth}
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return [string range $text $start $index]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+set marked {}
+foreach {-> pin head} [regexp -all -inline -line {^    pin\("([^"]+)"\) \{\n((?:      [^\n{}]*\n)*)} $text] {
+  if {[string match "*\n      clock : true;\n*" "\n$head"]} {
+    lappend marked $pin
+  }
+}
+set clock_pins [lsort -unique [concat $marked [dict keys $periods]]]
+foreach pin $clock_pins {
+  if {$pin ni $marked} {
+    fail "$pin is not a clock pin in the Liberty"
+  }
+  if {![dict exists $periods $pin]} {
+    fail "the clock pin $pin has no clock in the hand-off constraints"
+  }
+  set start [string first "\n    pin(\"$pin\") \{\n" $text]
+  set bounds {}
+  if {$start >= 0} {
+    set body [group_at $text [string first "\{" $text $start]]
+    foreach group [lrange [split [string map [list "\n      timing() \{" \x01] $body] \x01] 1 end] {
+      if {[regexp {timing_type : (minimum_period|min_pulse_width);} $group -> kind]
+          && [regexp "related_pin : \"$pin\";" $group]
+          && [string match "*rise_constraint(*" $group] && [string match "*fall_constraint(*" $group]} {
+        lappend bounds $kind
+      }
+    }
+  }
+  if {"minimum_period" ni $bounds} {
+    fail "$pin has no minimum period in the Liberty"
+  }
+  if {"min_pulse_width" ni $bounds} {
+    fail "$pin has no minimum pulse width of both phases in the Liberty"
+  }
+}
+
 # bit pairs that the abutment joins, upper tile's output to lower tile's input
 set pairs {}
 for {set bit 0} {$bit < 576} {incr bit} {
@@ -55,17 +132,18 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 lappend pairs ring ring_out_sop ring_in_sop ring ring_out_valid ring_in_valid
 
-# a column of two tiles, clk_fab on one top-level net
+# a column of two tiles, each clock on one top-level net
 set netlist $directory/column_$mode.$corner.v
+set clock_nets [lmap pin $clock_pins {format ".%s(%s)" $pin $pin}]
 set channel [open $netlist w]
-puts $channel "module column (clk_fab);"
-puts $channel "  input clk_fab;"
+puts $channel "module column ([join $clock_pins ", "]);"
+puts $channel "  input [join $clock_pins ", "];"
 puts $channel "  wire \[575:0\] pbus;"
 puts $channel "  wire \[15:0\] ring_data;"
 puts $channel "  wire ring_sop;"
 puts $channel "  wire ring_valid;"
-puts $channel "  materon_pcs upper (.clk_fab(clk_fab), .pbus_out(pbus), .ring_out_data(ring_data), .ring_out_sop(ring_sop), .ring_out_valid(ring_valid));"
-puts $channel "  materon_pcs lower (.clk_fab(clk_fab), .pbus_in(pbus), .ring_in_data(ring_data), .ring_in_sop(ring_sop), .ring_in_valid(ring_valid));"
+puts $channel "  materon_pcs upper ([join $clock_nets ", "], .pbus_out(pbus), .ring_out_data(ring_data), .ring_out_sop(ring_sop), .ring_out_valid(ring_valid));"
+puts $channel "  materon_pcs lower ([join $clock_nets ", "], .pbus_in(pbus), .ring_in_data(ring_data), .ring_in_sop(ring_sop), .ring_in_valid(ring_valid));"
 puts $channel "endmodule"
 close $channel
 if {[catch {read_verilog $netlist; link_design column} message]} {
@@ -121,9 +199,11 @@ if {[llength $apart]} {
   fail "[llength $apart] of [expr {[llength $pairs] / 3}] joined pin pairs do not meet at the abutment, such as [lindex $apart 0]"
 }
 
-# top clock with no wire to both tiles' clk_fab pins, propagated so that the insertion comes from the views
-create_clock -name clk_fab -period $period [get_ports clk_fab]
-set_propagated_clock [get_clocks clk_fab]
+# top clocks with no wire to both tiles' pins, propagated so that the insertion comes from the views
+dict for {pin clock_period} $periods {
+  create_clock -name $pin -period $clock_period [get_ports $pin]
+}
+set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_fab]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_fab]
 
@@ -190,10 +270,72 @@ lappend lines "setup slack is what a wire between the tiles, or clk_fab reaching
 lappend lines "hold slack is what clk_fab reaching the lower tile later may take"
 lappend lines "budget left is output budget plus input budget less the period"
 
-# the views carry a minimum period on clk_fab, which a top-level check of pulse and period reads
-with_output_to_variable checks {report_check_types -min_period -verbose}
-if {[regexp {(-?[0-9.]+)\s+min period} $checks -> minimum]} {
-  lappend lines [format "note: the view gives clk_fab a minimum period of %.1f ps against the period of %.1f ps" [expr {abs($minimum)}] $period]
+# period and pulse width of every clock pin of both tiles at the periods of the constraints
+with_output_to_variable checks {report_check_types -min_period -min_pulse_width -verbose -max_count 1000 -digits 3}
+set found {}
+set pin {}
+set number {(-?[0-9]+\.?[0-9]*)}
+foreach line [split $checks "\n"] {
+  set line [string trim $line]
+  if {[regexp {^Pin: (\S+)$} $line -> pin]} {
+    set record {}
+  } elseif {$line eq "" || [regexp {^-+$} $line] || [regexp {^Check: \S+$} $line] || [regexp {^Delay\s+Time\s+Description$} $line]} {
+  } elseif {$pin eq ""} {
+    fail "unparsed line outside any check in the clock pin check report: $line"
+    break
+  } elseif {[regexp "^$number\\s+$number\\s+(.+)\$" $line -> delay time description]
+            && ([regexp {^clock \S+ \((rise|fall) edge\)$} $description] || $description eq $pin
+                || $description in {"clock network delay (propagated)" "clock reconvergence pessimism"})} {
+  } elseif {[regexp "^$number\\s+(open|close) edge arrival time\$" $line]} {
+  } elseif {[regexp "^$number\\s+required pulse width \\((high|low)\\)\$" $line -> required phase]} {
+    dict set record required $required
+  } elseif {[regexp "^$number\\s+actual pulse width\$" $line -> actual]} {
+    dict set record actual $actual
+  } elseif {[regexp "^$number\\s+period\$" $line -> clock_period]} {
+    dict set record period $clock_period
+  } elseif {[regexp "^$number\\s+min period\$" $line -> minimum]} {
+    dict set record minimum [expr {abs($minimum)}]
+  } elseif {[regexp "^$number\\s+slack \\((MET|VIOLATED)\\)\$" $line -> slack state]} {
+    if {[dict exists $record required] && [dict exists $record actual] && ![dict exists $record period]} {
+      dict set found $pin $phase [list [dict get $record required] [dict get $record actual] $slack $state]
+    } elseif {[dict exists $record period] && [dict exists $record minimum] && ![dict exists $record required]} {
+      dict set found $pin period [list [dict get $record minimum] [dict get $record period] $slack $state]
+    } else {
+      fail "the check at $pin in the clock pin check report lacks a part"
+    }
+    set pin {}
+  } else {
+    fail "unparsed line in the clock pin check report: $line"
+    break
+  }
+}
+if {![dict size $found]} {
+  fail "the clock pin check report is empty"
+}
+
+lappend lines ""
+lappend lines "clock pins at the periods of the hand-off constraints, worst of both tiles, bound against the clock in ps"
+lappend lines [format "%-9s %11s %11s %8s %11s %8s %11s %8s" pin period "min period" slack "high pulse" slack "low pulse" slack]
+foreach clock_pin $clock_pins {
+  set row [list $clock_pin [format %.3f [dict get $periods $clock_pin]]]
+  foreach check {period high low} label {"minimum period" "high pulse width" "low pulse width"} {
+    set worst {}
+    foreach tile {upper lower} {
+      if {![dict exists $found $tile/$clock_pin $check]} {
+        fail "no $label check at $tile/$clock_pin"
+        continue
+      }
+      lassign [dict get $found $tile/$clock_pin $check] bound clock slack state
+      if {$slack < 0 || $state ne "MET"} {
+        fail "the $label of $tile/$clock_pin, $bound ps, fails at the clock's $clock ps by [format %.3f [expr {-$slack}]] ps"
+      }
+      if {![llength $worst] || $slack < [lindex $worst 1]} {
+        set worst [list [format %.3f $bound] [format %.3f $slack]]
+      }
+    }
+    lappend row {*}[expr {[llength $worst] ? $worst : {- -}}]
+  }
+  lappend lines [format "%-9s %11s %11s %8s %11s %8s %11s %8s" {*}$row]
 }
 
 lappend lines ""
@@ -202,7 +344,7 @@ if {[llength $failures]} {
     lappend lines "FAIL: $failure"
   }
 } else {
-  lappend lines "pass: the views load and every tile-to-tile path is timed, mode $mode, corner $corner"
+  lappend lines "pass: the views load, every tile-to-tile path is timed and every clock pin meets its bounds, mode $mode, corner $corner"
 }
 set channel [open $report w]
 puts $channel [join $lines "\n"]

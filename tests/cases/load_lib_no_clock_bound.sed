@@ -1,0 +1,1 @@
+/^    pin("clk_b") {$/,/^    }$/{/^      \/\* minimum period /,/^      }$/d}
