@@ -11,7 +11,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIBERTY := $(foreach mode,rate_a rate_b,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/materon_pcs_$(mode)_$(corner).lib))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/materon_pcs_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,rate_a rate_b scan_shift,$(HANDOFF_DIR)/materon_pcs_$(mode).sdc)
-HANDOFF_INPUTS = $(HANDOFF_LAYOUT) scripts/handoff_views.tcl scripts/load_corner.tcl $(wildcard flow/constraints/*.sdc)
+HANDOFF_SESSIONS = $(HANDOFF_DIR)/sessions
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT) scripts/handoff_views.tcl scripts/load_corner.tcl scripts/clock_figures.tcl \
+  $(wildcard flow/constraints/*.sdc)
 
 # one session a mode and corner, so that no view mixes corners
 handoff_session = @mkdir -p $(HANDOFF_DIR)/sessions; \
@@ -20,11 +22,33 @@ handoff_session = @mkdir -p $(HANDOFF_DIR)/sessions; \
   > $(HANDOFF_DIR)/sessions/$(5).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/sessions/$(5).log; exit 1; }
 
 # the Liberty leaves out the driving cell, which would count into every arc
-$(HANDOFF_DIR)/materon_pcs_rate_a_%.lib $(HANDOFF_DIR)/materon_pcs_%.spef: $(HANDOFF_INPUTS)
-	$(call handoff_session,rate_a,$*,liberty spef,1,liberty_rate_a_$*)
+$(HANDOFF_SESSIONS)/materon_pcs_rate_a_%.lib $(HANDOFF_SESSIONS)/clock_figures_rate_a_%.rpt $(HANDOFF_DIR)/materon_pcs_%.spef: \
+  $(HANDOFF_INPUTS)
+	$(call handoff_session,rate_a,$*,liberty figures spef,1,liberty_rate_a_$*)
 
-$(HANDOFF_DIR)/materon_pcs_rate_b_%.lib: $(HANDOFF_INPUTS)
-	$(call handoff_session,rate_b,$*,liberty,1,liberty_rate_b_$*)
+$(HANDOFF_SESSIONS)/materon_pcs_rate_b_%.lib $(HANDOFF_SESSIONS)/clock_figures_rate_b_%.rpt: $(HANDOFF_INPUTS)
+	$(call handoff_session,rate_b,$*,liberty figures,1,liberty_rate_b_$*)
+
+# only scan shift clocks scan_clk, so a model of that mode, which is not handed off, gives its bounds
+$(HANDOFF_SESSIONS)/materon_pcs_scan_shift_%.lib $(HANDOFF_SESSIONS)/clock_figures_scan_shift_%.rpt: $(HANDOFF_INPUTS)
+	$(call handoff_session,scan_shift,$*,liberty figures,1,liberty_scan_shift_$*)
+
+# the clock pins of each view take their minimum period and pulse width from the figures of its sessions
+CLOCK_BOUNDS = python3 scripts/clock_bounds.py
+clock_bounds = $(CLOCK_BOUNDS) --view $(1) --figures $(HANDOFF_SESSIONS)/clock_figures_$(2)_$(3).rpt \
+  --shift-view $(HANDOFF_SESSIONS)/materon_pcs_scan_shift_$(3).lib --shift-figures $(HANDOFF_SESSIONS)/clock_figures_scan_shift_$(3).rpt \
+  --output $(4)
+BOUNDS_INPUTS = $(HANDOFF_SESSIONS)/materon_pcs_scan_shift_%.lib $(HANDOFF_SESSIONS)/clock_figures_scan_shift_%.rpt scripts/clock_bounds.py
+
+# the sessions' models and figures stay for the trace of each bound
+.SECONDARY: $(foreach mode,rate_a rate_b scan_shift,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_SESSIONS)/materon_pcs_$(mode)_$(corner).lib $(HANDOFF_SESSIONS)/clock_figures_$(mode)_$(corner).rpt))
+
+$(HANDOFF_DIR)/materon_pcs_rate_a_%.lib: $(HANDOFF_SESSIONS)/materon_pcs_rate_a_%.lib $(HANDOFF_SESSIONS)/clock_figures_rate_a_%.rpt $(BOUNDS_INPUTS)
+	$(call clock_bounds,$<,rate_a,$*,$@)
+
+$(HANDOFF_DIR)/materon_pcs_rate_b_%.lib: $(HANDOFF_SESSIONS)/materon_pcs_rate_b_%.lib $(HANDOFF_SESSIONS)/clock_figures_rate_b_%.rpt $(BOUNDS_INPUTS)
+	$(call clock_bounds,$<,rate_b,$*,$@)
 
 $(HANDOFF_DIR)/materon_pcs.lef: $(HANDOFF_INPUTS)
 	$(call handoff_session,rate_a,SS,lef,0,lef)
@@ -56,7 +80,7 @@ $(HANDOFF_DIR)/ports.txt: $(HANDOFF_VIEWS) scripts/check_views.py
 
 handoff: $(HANDOFF_DIR)/ports.txt
 
-# each case spoils one view and must be caught with its message
+# each case spoils one view, or the writer's model under the clock bounds, and must be caught with its message
 handoff-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib $(HANDOFF_DIR)/materon_pcs.v
 	@mkdir -p $(HANDOFF_DIR)/cases
 	@for case in tests/cases/views_*.sed; do \
@@ -71,6 +95,20 @@ handoff-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_
 	  fi; \
 	  if ! grep -qf tests/cases/$$name.expect $(HANDOFF_DIR)/cases/$$name.log; then \
 	    echo "$$name: the check failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $(HANDOFF_DIR)/cases/$$name.log | head -n 1)"; \
+	done
+	@for case in tests/cases/bounds_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  model=$(HANDOFF_SESSIONS)/materon_pcs_rate_a_SS.lib; \
+	  sed -f $$case $$model > $(HANDOFF_DIR)/cases/$$name.lib; \
+	  cmp -s $$model $(HANDOFF_DIR)/cases/$$name.lib && { echo "$$name: the edit changed nothing"; exit 1; }; \
+	  if $(call clock_bounds,$(HANDOFF_DIR)/cases/$$name.lib,rate_a,SS,$(HANDOFF_DIR)/cases/$$name.bounded.lib) \
+	    > $(HANDOFF_DIR)/cases/$$name.log; then \
+	    echo "$$name: the bounds passed a spoiled model"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect $(HANDOFF_DIR)/cases/$$name.log; then \
+	    echo "$$name: the bounds failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
 	  fi; \
 	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $(HANDOFF_DIR)/cases/$$name.log | head -n 1)"; \
 	done
@@ -122,11 +160,12 @@ LOAD_TEST_DIR ?= $(HANDOFF_DIR)/load_test
 LOAD_TEST_CORNERS := SS FF
 
 load_session = MODE=$(1) CORNER=$(2) TILE_LEF=$$(realpath $(3)) TILE_LIBERTY=$$(realpath $(4)) REPORT=$$(realpath -m $(5).rpt) \
+  TILE_SDC=$$(realpath $(HANDOFF_DIR)/materon_pcs_$(1).sdc) SHIFT_SDC=$$(realpath $(HANDOFF_DIR)/materon_pcs_scan_shift.sdc) \
   FLOW_HOME=$(FLOW_HOME) $(PNR) -exit scripts/top_load_test.tcl > $(5).log 2>&1
 
 .PHONY: load-test load-test-cases
 
-load-test: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_LIBERTY) scripts/top_load_test.tcl
+load-test: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_LIBERTY) $(HANDOFF_SDC) scripts/top_load_test.tcl
 	@mkdir -p $(LOAD_TEST_DIR)
 	@failed=0; \
 	for mode in rate_a rate_b; do \
@@ -135,7 +174,7 @@ load-test: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_LIBERTY) scripts/top_load_te
 	    rm -f $$run.rpt; \
 	    $(call load_session,$$mode,$$corner,$(HANDOFF_DIR)/materon_pcs.lef,$(HANDOFF_DIR)/materon_pcs_$${mode}_$$corner.lib,$$run) || failed=1; \
 	    if [ -s $$run.rpt ]; then \
-	      sed -n "s/^\(pbus\|ring\) .*/$$mode $$corner: &/p; /^\(pass\|FAIL\)/p" $$run.rpt; \
+	      sed -n "s/^\(pbus\|ring\|clk_[a-z]*\|rx_clk[01]\|scan_clk\) .*/$$mode $$corner: &/p; /^\(pass\|FAIL\)/p" $$run.rpt; \
 	    else echo "$$mode $$corner: no report, $$(tail -n 1 $$run.log)"; failed=1; fi; \
 	  done; \
 	done; \
@@ -144,7 +183,7 @@ load-test: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_LIBERTY) scripts/top_load_te
 	exit $$failed
 
 # each case spoils the LEF or the rate_a SS Liberty and must fail with its message
-load-test-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib scripts/top_load_test.tcl
+load-test-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib $(HANDOFF_SDC) scripts/top_load_test.tcl
 	@mkdir -p $(LOAD_TEST_DIR)/cases
 	@for case in tests/cases/load_*.sed; do \
 	  name=$$(basename $$case .sed); \
