@@ -352,15 +352,30 @@ materon_pcs.lef                 abstract for the chip floorplan, signal pins non
                                 on M8 and M9
 materon_pcs.v                   routed netlist, for chip simulation and      none           none
                                 equivalence
-materon_pcs_rate_a_CORNER.lib   timing model of the tile in rate A           rate_a without SS, TT, FF
-                                                                             driving cell
-materon_pcs_rate_b_CORNER.lib   timing model of the tile in rate B           rate_b without SS, TT, FF
-                                                                             driving cell
+materon_pcs_rate_a_CORNER.lib   timing model of the tile in rate A, with     rate_a without SS, TT, FF
+                                the clock pin bounds below                   driving cell
+materon_pcs_rate_b_CORNER.lib   timing model of the tile in rate B, with     rate_b without SS, TT, FF
+                                the clock pin bounds below                   driving cell
 materon_pcs_CORNER.spef         parasitics of the routed tile                none           SS, TT, FF
 materon_pcs_MODE.sdc            the tile's constraints as timed after the    rate_a,        SS
                                 tree, for rate_a, rate_b and scan_shift      rate_b,
                                                                              scan_shift
 =============================== ============================================ ============== ==========
+
+Each Liberty view is made in two steps. The router's timing-model writer
+writes the model of one mode and corner into the ``sessions`` folder of
+``HANDOFF_DIR``, and the same session writes a clock figures report from the
+router's timer: each clock's period, the worst path between its registers for
+each pair of launch and capture edges, the worst pulse width need of its
+register pins in each phase, and the least slack of the cells' own minimum
+periods. The full reports of those paths are kept beside it. A scan_shift
+session at each corner does the same for scan_clk, and its model is not
+handed off. ``scripts/clock_bounds.py`` then writes the view with the bounds
+of section Clock pin bounds. It stops when the model's figures are not the
+timer's within 0.02 ps, when a report lacks a figure or has a line it cannot
+read, and when a bound could not be met at the tile's own period. ``make
+handoff-cases`` shows it stopping on a model whose clk_a minimum period is
+the snapshot's 1206.5 ps (``tests/cases/bounds_*``).
 
 The views are checked against the netlist before hand-off: every Liberty view
 and the LEF must carry exactly the netlist's 1,496 port bits, with the same
@@ -386,14 +401,135 @@ Note the following limits of the views:
   figures that depend on the register files are estimates.
 - Path exceptions given with -through or -to are left out of the model, so
   it can be tighter than the tile's own timing.
-- The minimum period that a view gives a clock pin has not been traced to a
-  path and must not be read as the tile's limit. The snapshot's SS views gave
-  clk_fab 967.2 ps, above its period, and the rate A view of run 16 gives
-  645.3 ps, while the tile meets setup on every path in its own timing.
+- The minimum period that the writer gives a clock pin is the least period
+  of the paths between that clock's own registers, not a limit of the tile,
+  and a figure above the period can come only from a path that misses setup
+  in the writer's session. It was traced on the gs_build layout (the routed
+  layout of the run 16 flow, with the same flow inputs as commit 383a35e),
+  and the views carry other bounds in its place (section Clock pin bounds).
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
   same parasitics under the names of the corners.
 - The SDC files name the clk_fab port registers as reference pins at their
   mean arrival at SS.
+
+Clock pin bounds
+----------------
+
+Every clock pin of each Liberty view carries a minimum period and a minimum
+pulse width for the high and the low phase, which the chip's timing checks at
+the pin (report_check_types -min_period -min_pulse_width). The minimum period
+is the clock's period in the view's mode, as create_clock of the mode's
+constraints gives it, so the check passes with no slack at the tile's own
+period and fails at any shorter one. The tile is timed at that period alone,
+and its port budgets, crossing bounds and reset bounds are absolute times set
+from it. The rate modes clock nothing from scan_clk, so it carries its scan
+shift period and the pulse widths of a scan_shift model of the same corner,
+and it is marked as a clock pin.
+
+========= ============ ============
+Pin       Rate A (ps)  Rate B (ps)
+========= ============ ============
+clk_a     888.888      888.888
+clk_b     1333.333     1333.333
+clk_fab   833.333      833.333
+rx_clk0   1204.819     2409.638
+rx_clk1   1204.819     2409.638
+scan_clk  5000.000     5000.000
+========= ============ ============
+
+A pulse width bound is the larger of two needs at the pin. The first is that
+of the registers: the worst required pulse width of the clock's register pins
+plus the part of the phase that the tile's tree takes, without the
+reconvergence credit. The writer gives this need, and the timer's pulse width
+checks in the same session give the same figure. The second applies to clk_a
+and clk_b, whose mux enables are registered on the falling edge. The path
+from the rising-edge synchronizer output (u_clocks/u_sync_a.sync_out[0] and
+u_clocks/u_sync_b.sync_out[1]) to the enable flop (u_clocks/enable_a and
+u_clocks/enable_b) needs a high phase of half the period less its setup
+slack, and that slack includes the clock's whole setup uncertainty. The
+writer counts this path only into the minimum period, as twice its need,
+which holds for an exact 50% clock alone. The table gives the bounds of the
+views at 0 ps of input transition. The views hold them as tables over the
+transition, and the half-cycle need raises every entry that lies below it.
+
+========= ======= ================ ================ ================
+Pin       Phase   SS (ps)          TT (ps)          FF (ps)
+========= ======= ================ ================ ================
+clk_a     high    325.20           243.13           192.46
+clk_a     low     99.03 (A),       68.63 (A),       54.57 (A),
+                  59.49 (B)        38.17 (B)        27.58 (B)
+clk_b     high    401.50           288.10           219.84
+clk_b     low     59.61 (A),       38.28 (A),       27.70 (A),
+                  95.55 (B)        66.20 (B)        52.63 (B)
+clk_fab   high    83.93            59.13            44.59
+clk_fab   low     93.97            68.67            56.74
+rx_clk0   high    80.47            57.55            42.96
+rx_clk0   low     75.43            50.30            37.86
+rx_clk1   high    79.02            56.58            42.31
+rx_clk1   low     75.60            51.17            38.19
+scan_clk  high    122.47           89.57            70.03
+scan_clk  low     120.83           78.29            60.43
+========= ======= ================ ================ ================
+
+The register files' Liberty gives rclk and wclk a min_period of 0.157 ns and
+no minimum pulse width. The tightest of them, the MAC FIFO's files on
+clk_fab, keeps 676.3 ps of slack in the timer's period check at SS, so the
+files add no bound at the pin.
+
+The chip's pulse width check takes the rise and fall delays of its own
+distribution on the waveform of its clock, but it sees neither the
+duty-cycle error of the clock source nor its jitter. The chip must check by
+hand that these, added to the distortion of its own distribution, stay
+within what the bounds leave of half the period. At SS that is 119.2 ps of
+clk_a's high phase and 265.2 ps of clk_b's, and every other phase leaves more
+than 320 ps. A view holds bounds at the pin only, so it cannot carry the
+phases at the registers. The duty-cycle STA (section Duty cycle of the core
+clock) takes the source as exactly 50% and gives a shortest phase of
+422.1 ps in rate A and 642.1 ps in rate B at the core registers at SS. Any
+duty-cycle error at the pin shortens those phases by the same amount, and
+the core registers need no more of them than their own pulse widths, which
+the first need above includes.
+
+The writer's own figures were traced on the gs_build layout (the routed
+layout of the run 16 flow, with the same flow inputs as commit 383a35e). Its
+minimum period of a clock is what report_clock_min_period of the router's
+timer gives in the same session: the period less the worst setup slack of a
+path between two registers of that clock on the same edge, or less twice the
+slack of a half-cycle path, with the setup uncertainty and derates of the
+SDC and without paths to or from ports. Of the figures at 0 ps and at the
+pin's largest input transition (319.7 ps) it takes the larger. In every view
+its figure is the timer's, which keeps every exception of the SDC, so the
+exceptions that the model leaves out do not enter it, and the cells' own
+minimum periods do not enter it either. It gives scan_clk neither bound and
+does not mark it as a clock pin. The paths behind the SS figures are:
+
+===== ======== ============ ============================================ ==========
+Rate  Pin      Writer (ps)  Path                                         Slack (ps)
+===== ======== ============ ============================================ ==========
+A     clk_a    851.254      u_chien.evaluator[8][8] to                   37.634
+                            u_chien.eval_numerator[8][9]
+A     clk_b    803.003      u_clocks/u_sync_b.sync_out[1] to             265.165
+                            u_clocks/enable_b, half cycle
+A, B  clk_fab  645.317      u_ring.reply_word1 to                        188.018
+                            u_ring.ring_out_data[13]
+A     rx_clk0  880.526      u_lane0.rx_data_q[4] to                      324.293
+                            u_lane0.g_lane[0].u_lock.use_offset[2]
+A     rx_clk1  880.883      u_lane1.g_lane[1].u_lock.history1[12] to     323.937
+                            u_lane1.g_lane[1].u_lock.use_offset[3]
+B     clk_a    650.404      u_clocks/u_sync_a.sync_out[0] to             119.242
+                            u_clocks/enable_a, half cycle
+B     clk_b    864.587      u_chien.evaluator[8][8] to                   468.746
+                            u_chien.eval_numerator[8][9]
+===== ======== ============ ============================================ ==========
+
+In rate B the rx figures are those of rate A plus the 36.145 ps by which
+the rx setup uncertainty grows (916.671 and 917.028 ps). The TT and FF views follow the same kind of paths
+with more slack, down to 346.7 ps for clk_fab at FF. The snapshot's SS views,
+written from a layout of the run 11 flow, gave clk_a 1206.5 ps and clk_fab
+967.2 ps. By the rule above such figures need a path between the clock's
+registers that misses setup in the writer's session by 317.6 and 133.9 ps,
+or by half that on a half-cycle path. That layout was not timed again, so
+those paths are not named, and the view step now stops on such a figure.
 
 Load test of the views
 ======================
@@ -409,11 +545,22 @@ top-level clk_fab port with no wire, propagates the clock, and times every
 path from the upper tile into the lower tile's pbus_in and ring_in_* pins
 with the tile's clk_fab uncertainty (25 ps setup, 8 ps hold). The data nets
 have no wire, only the lower tile's pin load, so the slack is what the wire
-between the tiles and the clk_fab skew between them may take. The script
-fails when a view does not load, a joined pair does not meet, a lower tile
-input has no path from the upper tile, or a slack is negative, and ``make
-load-test-cases`` shows each of these on a spoiled LEF or Liberty view of
-``tests/cases/load_*``.
+between the tiles and the clk_fab skew between them may take.
+
+The script also creates every clock of the hand-off SDC of its mode at its
+period, and scan_clk at its period in the scan_shift SDC, each on a top-level
+port wired to both tiles. Every clock pin of the view, that is every pin
+marked as a clock and every port that those SDCs clock, must carry a minimum
+period and a pulse width for both phases, and the timer's period and pulse
+width checks at those pins of both tiles must pass. The check report is read
+line by line, and a line that the script cannot read, a missing check or an
+empty report fails.
+
+The script fails when a view does not load, a joined pair does not meet, a
+lower tile input has no path from the upper tile, a slack is negative, or a
+clock pin lacks a bound or fails it, and ``make load-test-cases`` shows each
+of these on a spoiled LEF or Liberty view of ``tests/cases/load_*``, the last
+on a view without clk_b's minimum period.
 
 On the views of run 16 (``make handoff load-test`` on the routed layout of
 commit ddce3f9) every pair met, on M5 and M7, and the worst tile-to-tile
@@ -437,6 +584,26 @@ tile alone (the specification, section Clocks and modes). A wire between the
 tiles only adds to hold slack. The test shows that the views load and that
 the budgets compose with these views. It is no chip: it has no clock tree, no
 wire and no other tile's view.
+
+The views of the gs_build layout give the same slacks. Their clock pins pass
+every check, the period checks with no slack since each bound is the period,
+and the least pulse width slack of each pin, of its two phases and both
+tiles, reads:
+
+========= ============ ============ ============ ============
+Pin       A, SS (ps)   A, FF (ps)   B, SS (ps)   B, FF (ps)
+========= ============ ============ ============ ============
+clk_a     119.242      251.982      119.242      251.982
+clk_b     265.164      446.831      265.164      446.831
+clk_fab   322.697      359.927      322.697      359.927
+rx_clk0   521.939      559.449      1124.349     1161.859
+rx_clk1   523.389      560.099      1125.799     1162.509
+scan_clk  2377.530     2429.970     2377.530     2429.970
+========= ============ ============ ============ ============
+
+The writer's views as they were, without these bounds, fail the test at
+every rate and corner, since scan_clk is no clock pin there and has neither
+bound.
 
 Rate-switch test
 ================
