@@ -2,6 +2,7 @@
 """Sets the minimum period and pulse widths of the clock pins of a timing view from its session's clock figures."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -349,7 +350,11 @@ def main():
             added = "".join("\n" + template["text"].replace("lu_table_template(", "lu_table_template(scan_shift_", 1)
                             for template in copied.values())
             output = output[:last] + added + output[last:]
-        output = output.replace('  comment : "";', '  comment : "clock pins bounded after the writer, see the comment at each";', 1)
+        note = (f"clock pin bounds set after the writer by scripts/clock_bounds.py from {os.path.basename(args.figures)} "
+                f"and {os.path.basename(args.shift_figures)}, see the comment at each clock pin")
+        if '  comment : "";' not in output:
+            raise Failure(f"{args.view} has no empty library comment to take the note")
+        output = output.replace('  comment : "";', f'  comment : "{note}";', 1)
     except (Failure, OSError) as problem:
         print(f"error: {problem}")
         return 1
