@@ -100,6 +100,9 @@ dict for {clock phases} $needs {
 with_output_to_variable checks {report_check_types -min_period -verbose -digits 4}
 if {[regexp {Pin: (\S+)\s+(\S+)\s+period\s+(\S+)\s+min period\s+-+\s+(\S+)\s+slack} $checks -> pin period minimum slack]} {
   lappend lines [format "period_check %s %s %s %s" $pin $period [expr {abs($minimum)}] $slack]
+} elseif {[string match "*Pin:*" $checks]} {
+  puts "error: the minimum period checks cannot be read"
+  exit 1
 } else {
   lappend lines "period_check none"
 }
