@@ -1,6 +1,6 @@
-===================================================
+===============================================
 Timing session runtime and the mode constraints
-===================================================
+===============================================
 
 In the whole sign-off of run 16 each of the nine timing sessions (rate_a,
 rate_b and scan_shift at SS, TT and FF, one thread each) took about 40
@@ -208,8 +208,10 @@ Not measured
   known.
 - The exception audit, TT, FF in OpenSTA, and rate_b in OpenSTA with the
   changed copy.
-- Removing the exceptions before a second read (``reset_path``), which the
-  second change relies on.
+- Removing the exceptions before a second read, which the second change
+  relies on. OpenSTA 3.1.0 has no ``reset_path``, and its
+  ``unset_path_exceptions`` stopped the session because it needs ``-from``,
+  ``-through`` or ``-to``, so no removal was timed.
 - Why OpenSTA reads hold in shift at SS as 34.74 ps where the router reads
   23.82 ps, and why the sign-off reads setup 20 ps higher than both (57.8 ps
   in rate_a).
