@@ -45,3 +45,4 @@ Records
 - 008_signoff_supply_grid.rst (runs 9, 10 and 11)
 - 009_closure_flow.rst (run 11 judged by sign-off, runs 12 to 15)
 - 010_run16.rst
+- 012_timing_runtime.rst (where a timing session of the run 16 layout spends its time)
