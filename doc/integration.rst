@@ -404,9 +404,8 @@ Note the following limits of the views:
 - The minimum period that the writer gives a clock pin is the least period
   of the paths between that clock's own registers, not a limit of the tile,
   and a figure above the period can come only from a path that misses setup
-  in the writer's session. It was traced on the gs_build layout (the routed
-  layout of the run 16 flow, with the same flow inputs as commit 383a35e),
-  and the views carry other bounds in its place (section Clock pin bounds).
+  in the writer's session. It was traced on the layout of run 17, the run
+  of record, and the views carry other bounds in its place (section Clock pin bounds).
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
   same parasitics under the names of the corners.
 - The SDC files name the clk_fab port registers as reference pins at their
@@ -490,8 +489,8 @@ duty-cycle error at the pin shortens those phases by the same amount, and
 the core registers need no more of them than their own pulse widths, which
 the first need above includes.
 
-The writer's own figures were traced on the gs_build layout (the routed
-layout of the run 16 flow, with the same flow inputs as commit 383a35e). Its
+The writer's own figures were traced on the layout of run 17, the run of
+record (commit 383a35e, the same file as run 16's layout). Its
 minimum period of a clock is what report_clock_min_period of the router's
 timer gives in the same session: the period less the worst setup slack of a
 path between two registers of that clock on the same edge, or less twice the
@@ -585,7 +584,8 @@ tiles only adds to hold slack. The test shows that the views load and that
 the budgets compose with these views. It is no chip: it has no clock tree, no
 wire and no other tile's view.
 
-The views of the gs_build layout give the same slacks. Their clock pins pass
+The views of run 17's layout (``make handoff load-test`` with the clock
+pin bounds, after the run) give the same slacks. Their clock pins pass
 every check, the period checks with no slack since each bound is the period,
 and the least pulse width slack of each pin, of its two phases and both
 tiles, reads:
