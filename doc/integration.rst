@@ -7,8 +7,11 @@ pair, in columns. Each copy passes the packet-buffer bus and the management
 ring from the tile above to the tile below, so a column is built by abutment
 of pbus_out to the next tile's pbus_in and of ring_out to ring_in.
 
-Figures of run 16 were measured on the routed layout that ``make signoff``
-built from a clean checkout of commit ddce3f9. Figures marked *snapshot* were
+Figures of run 18, the release run of release 1.0, were measured on the
+routed layout that ``make signoff SIGNOFF_FLAGS=--release`` built from a
+clean clone of commit 9026c0a, and on the views that ``make handoff`` wrote
+from it in the same clone. That layout is byte for byte the one of runs 16
+and 17. Figures marked *snapshot* were
 measured on a routed layout of the run 11 flow, and the command that made
 each of them is named with it, so that the same command on a later layout
 replaces them.
@@ -29,7 +32,7 @@ Pins
 ----
 
 The table is read from the LEF abstract that ``make handoff`` wrote from the
-layout of run 16. Offsets run from the tile's lower left corner.
+layout of run 18. Offsets run from the tile's lower left corner.
 
 ============= ====== ===== ==================== ==============================
 Pins          Edge   Layer Count                Position (um)
@@ -102,7 +105,7 @@ Insertion and skew
 Insertion delay runs from the clock pin to the register clock pins, with
 extracted parasitics and propagated clocks, one corner loaded at a time and
 without OCV derates. Skew is the spread of that delay over the tree. The
-figures are those of run 16, from ``make clock-check CLOCK_CORNERS="SS TT
+figures are those of run 18, from ``make clock-check CLOCK_CORNERS="SS TT
 FF"``, which ``make signoff`` runs. The limits are 350 ps of insertion and
 80 ps of skew for the core and clk_fab trees (the specification, section
 Floorplan).
@@ -154,7 +157,7 @@ Duty cycle of the core clock
 
 The mux is built from NAND gates, so that each edge passes one rising and one
 falling transition. The high phase at a pin is half the period plus its fall
-latency less its rise latency. The figures are those of run 16, from ``make
+latency less its rise latency. The figures are those of run 18, from ``make
 duty-cycle``, which times the layout in each rate at
 SS, TT and FF, one corner a session, with extracted parasitics. The clock
 source is taken as exactly 50%. Latencies are without derates, given as the
@@ -290,19 +293,18 @@ Power and supply
 ================
 
 At the workload of the top-level testbench on the routed netlist, with clk_a
-at its period, the tile takes 140.17 mW (run 10, the power check of ``make
-signoff SIGNOFF_FLAGS=--record``). The figure includes 2.5 mW for each of the
+at its period, the tile takes 140.66 mW (run 18, the power check of ``make
+signoff SIGNOFF_FLAGS=--release``). The figure includes 2.5 mW for each of the
 11 register files, which the sign-off configuration adds to their views.
 
-The static drop of that run is 1.77% of the supply on VDD and 1.81% on VSS,
+The static drop of that run is 1.774% of the supply on VDD and 1.809% on VSS,
 against a limit of 3%. The supply was taken at the tile's own pins, every M9
 strap of each net being fed at the ideal voltage, so the drop of the chip's
 grid and bumps down to those straps comes on top. The specification gives the
 static drop as one limit of 3% of the supply and no separate budget for the
 chip. Taking that 3% as the chip's whole static budget from bump to cell, the
 tile's own drop uses 59% of it on VDD and 60% on VSS, which leaves 1.23% and
-1.19% of the supply for the chip's grid down to the tile's M9 straps. These
-figures are of run 10 and were not measured again on the snapshot.
+1.19% of the supply for the chip's grid down to the tile's M9 straps.
 
 Scan
 ====
@@ -312,7 +314,7 @@ with scan_en on a buffer tree. Chain n runs from scan_in[n] to scan_out[n].
 The SDFH flops of the kit have only an inverting output, so a chain returns
 its pattern inverted when its flops and inverters add up to an odd count.
 The 31 flops of u_clocks (the mux flops, the synchronizers and the reset
-synchronizers) lie on no chain. The table is that of run 16, from the chain
+synchronizers) lie on no chain. The table is that of run 18, from the chain
 trace of ``make scan-shift`` on its routed netlist.
 
 =========== ========== =========== ==================
@@ -585,7 +587,8 @@ the budgets compose with these views. It is no chip: it has no clock tree, no
 wire and no other tile's view.
 
 The views of run 17's layout (``make handoff load-test`` with the clock
-pin bounds, after the run) give the same slacks. Their clock pins pass
+pin bounds, after the run) give the same slacks, and so do those of run 18,
+the release run, which are the same files byte for byte. Their clock pins pass
 every check, the period checks with no slack since each bound is the period,
 and the least pulse width slack of each pin, of its two phases and both
 tiles, reads:
@@ -646,7 +649,9 @@ same flops through the ring and the CONTROL register. ``make
 rate-switch-cases`` requires the netlist bench to fail on a netlist whose
 enable flops take the rising edge (``tests/cases/rate_switch_*``).
 
-On the routed netlist and layout of run 16 every part passed:
+On the routed netlist and layout of run 18 every part passed, with the
+results of the table. The times are those of run 16 on the same layout; the
+whole target took 3 min 8 s in run 18.
 
 =========================== ======================================== ==========
 Target                      Result                                   Time (s)

@@ -26,6 +26,7 @@ Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow D
 15  routed, ECO           +46.3 ps   0          +115.4 ps  +5.7 ps    none     0     n/a
 16  whole sign-off        +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
 17  run of record         +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
+18  release run           +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
 === ===================== ========== ========== ========== ========== ======== ===== ============
 
 Runs 9 and 11 give the global-route estimate of the flow, run 10 the sign-off's
@@ -48,3 +49,4 @@ Records
 - 010_run16.rst
 - 011_run17.rst (the run of record)
 - 012_timing_runtime.rst (where a timing session of the run 16 layout spends its time)
+- 013_release.rst (run 18, the release run of release 1.0)
