@@ -309,10 +309,23 @@ bench asserts this over about 105,000 codewords of random 2x50G schedules
 bench fails on a unit that sends a codeword ending in the cycle of a pop to
 the tail (case syndrome_queue_end_on_pop of make unit-test-cases, caught at
 cycle 172). With the admission limit taken out, so that ready follows the
-free segments alone, the bench still saw the tail unused over 13,401
-codewords, as the argument expects, since it rests on the two sub-ports and
-not on the limit. The two mutants of the tail's valid term and clock enable therefore survive, and
-the tail is a sizing fault of the plan (design review, finding R6).
+free segments alone, the tail still stays unused, as the argument expects,
+since it rests on the two sub-ports and not on the limit. The two mutants of
+the tail's valid term and clock enable therefore survive, and the tail is a
+sizing fault of the plan (design review, finding R6).
+
+The bench also holds decoder_ready to the admission rule in every cycle. It
+counts the segments in use (a first beat takes one, a buffer release gives
+one back) and the codewords admitted (a first beat adds one, a solver pop
+takes one away) at the unit's ports, and after each edge both ready bits
+must equal "a segment free and at most two admitted". In the run of make
+unit-tests the limit alone held ready low in 28,183 cycles (23,271 to 24,631
+with seeds 1 to 3), and a probe of that run found both sub-ports within a
+codeword in every one of them: in these schedules the limit never delays a
+start and shows only at the ready port. With the limit taken out, the bench
+fails at cycle 864 (case syndrome_queue_no_admission_limit of make
+unit-test-cases). A run in which the limit never holds ready low fails as
+well; a copy of the bench that sent on one sub-port only was seen to fail so.
 
 Key-equation solver (u_kes)
 ---------------------------
