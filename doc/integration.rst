@@ -624,6 +624,10 @@ rate-switch-netlist         the u_clocks bench on the routed netlist
 rate-switch-top             the top-level testbench's rate_switch run (50
                             switches between rate A and rate B through the
                             ring) on the RTL and on the routed netlist
+rate-switch-timed           the timed u_clocks bench: 78 switches on the routed
+                            netlist with the layout's delays at SS and FF, the
+                            select changed within 30 ps of a synchronizer's
+                            clock edge
 duty-cycle                  the core clock's rise and fall latencies, duty cycle
                             and shortest phases by STA, both rates, SS, TT, FF
 =========================== ====================================================
@@ -666,11 +670,78 @@ rate-switch-cases           rising-edge enables caught, core_clk     n/a
                             high phase of 0.050 ns
 =========================== ======================================== ==========
 
-The simulations run without delays. They show that the mux switches without
-a short phase and that the interlock holds on the netlist as laid out, but
-no real phase: every core clock phase in them is a phase of its source. The
-physical phases come from the duty cycle by STA, which in turn takes the
-sources as exactly 50% and knows nothing of the chip's own clock
-distribution. Neither shows the mux's behaviour under a select that changes
-close to a clock edge at the real flop delays, which the two-flop
-synchronizers are there to absorb.
+The simulations above run without delays. They show that the mux switches
+without a short phase and that the interlock holds on the netlist as laid
+out, but no real phase: every core clock phase in them is a phase of its
+source. The physical phases come from the duty cycle by STA, which in turn
+takes the sources as exactly 50% and knows nothing of the chip's own clock
+distribution.
+
+Timed rate-switch bench
+-----------------------
+
+``make rate-switch-timed`` runs the clock switch with the delays of the
+layout, added after release 1.0. For each of SS and FF the router's timer
+reads the routed layout and its SPEF and writes a delay file
+(``scripts/timed_sdf.tcl``), with the inputs driven as the mode constraints
+drive them and no clocks or case analysis, so that every arc of u_clocks
+keeps a delay in either rate. ``scripts/timed_copy.py`` copies the netlist
+with every cell on the kit's RVT model and the delay file with the cell
+types to match, and writes the list of watched clock pins. It leaves out the
+timing checks of the 65 synchronizer first stages of the tile, whose inputs
+change at any time by design, and the reset release checks of the 14 flops
+of u_clocks' reset synchronizers, so that a sampled edge there resolves to
+the old or the new value instead of an unknown; every other timing check of
+the delay file stays. The simulator annotates the whole flat tile, at SS
+with the delay file's late column and at FF with its early column.
+
+The bench (``tb/unit/pcs_clocks_timed_tb.sv``) drives the sources as the
+u_clocks bench does and makes 78 switches. Before each, it waits for an edge
+at the clock pin of one of the three select synchronizers (on clk_a, clk_b
+and the core clock, in turn) and changes select_b one period later, offset by
+-30 to +30 ps in 5 ps steps, so that every synchronizer sees each offset. It
+watches every phase of the core clock at the mux output and at 64 of the 7,497
+core clock leaves that the mux output reaches through buffers and inverters
+(every 117th by name), and fails:
+
+- when a high or low phase at a watched pin is more than 2 ps shorter than
+  the shortest phase of the same kind that the steady clocks give at that
+  pin (measured over 20 ns of steady rate A, twice, and of steady rate B);
+- when a watched pin goes unknown after reset, a switch does not happen
+  within 40 ns, or the period after a switch is not the selected source's;
+- when any timing check of the tile reports a violation after the reset
+  release (``tools/timed_report.py`` reads the simulator's report), or the
+  delay file was not applied to every cell.
+
+On the routed layout of run 18 both corners passed:
+
+====== ================================= ============= ========== ===========
+Corner Steady phases at the mux output,  Least margin  Violations Violations
+       ps (clk_a high/low, clk_b         of a phase    after      before
+       high/low)                         over the      reset      reset
+                                         steady ones
+====== ================================= ============= ========== ===========
+SS     437.0 / 451.0, 657.0 / 677.0      0.0 ps        0          3,014
+FF     442.0 / 446.0, 663.0 / 671.0      0.0 ps        0          0
+====== ================================= ============= ========== ===========
+
+No switch made a phase at the mux output or at any watched leaf shorter than
+the steady clocks make there. The violations before the reset release all
+lie in the first 615 ps, while the netlist leaves its unknown start state.
+The late column at SS keeps at each pin the slowest transition over every
+arc into it, so the enable's slow edge at the output of the clk_a NAND also
+times its clock edge: the root NAND's rise reads 23.5 ps in the delay file
+against 18.3 ps in the rate A timing, where case analysis holds the enables.
+The mux output's steady clk_a high phase is therefore 437.0 ps here against
+442.3 ps by the duty cycle STA; the bench compares each phase only with the
+steady phases of the same run. ``make rate-switch-timed-cases`` requires the
+report to fail on a netlist whose enable flops take the rising edge (a high
+phase of 218 ps at a leaf against 258 ps steady), on a delay file that puts
+a 600 ps setup limit on the clk_a enable flop (a setup violation at
+84,997 ps) and on a delay file with one cell renamed (``tests/cases/timed_*``).
+
+The bench does not show what the simulator swallows: a pulse shorter than a
+cell's delay is lost in that cell, as the delays act inertially, and a
+synchronizer that samples its input on the edge takes the old or the new
+value at once, with none of the settling time that the second flop is there
+to give. The sources are ideal, with exactly 50% duty cycle and no jitter.
