@@ -111,9 +111,81 @@ rate-switch-cases: $(RATE_SWITCH_NETLIST) scripts/scan_chains.py scripts/clocks_
 	  rm -f $$folder/spoiled.v $$folder/netlist.v; \
 	done
 
-# the whole rate-switch test: both benches on the RTL and the netlist, and the duty cycle of the layout by STA
+# the u_clocks bench on the routed netlist with the delays of the layout: a delay file from the router's timer at
+# SS (late delays) and at FF (early delays), a copy of netlist and delay file, and the bench; tools/timed_report.py
+# judges each run from the simulator's log and timing-check report
+TIMED_DIR ?= $(RATE_SWITCH_DIR)/timed
+TIMED_LAYOUT ?= $(PNR_DIR)/final.odb
+TIMED_NETLIST ?= $(PNR_DIR)/final.v
+TIMED_SPEF ?= $(PNR_DIR)/final.spef
+TIMED_RUNS := SS:max FF:min
+TIMED_SIM = poppy sim --seed 1 --threads 4 --build-threads 4 --timescale-override 1ns/1ps
+TIMED_INPUTS = $(TIMED_LAYOUT) $(TIMED_NETLIST) scripts/timed_sdf.tcl scripts/timed_copy.py scripts/clocks_wrapper.py \
+  tools/timed_report.py tb/unit/pcs_clocks_timed_tb.sv
+
+# $(1) corner, $(2) delay file
+timed_sdf = CORNER=$(1) LAYOUT=$$(realpath $(TIMED_LAYOUT)) SPEF=$$(realpath $(TIMED_SPEF)) SDF=$$(realpath -m $(2)) \
+  FLOW_HOME=$(FLOW_HOME) $(PNR) -exit scripts/timed_sdf.tcl > $(2).log 2>&1
+# $(1) folder, $(2) netlist, $(3) delay file, $(4) delay column; the report judges the simulation
+timed_run = python3 scripts/timed_copy.py --netlist $(2) --sdf $(3) --out $(1) > $(1)/copy.log 2>&1 && \
+  python3 scripts/clocks_wrapper.py --netlist $(1)/netlist.v --out $(1)/pcs_clocks.sv >> $(1)/copy.log 2>&1 && \
+  { $(TIMED_SIM) --cache $(1)/cache $(RATE_SWITCH_CELLS) $(1)/netlist.v $(1)/pcs_clocks.sv +incdir+$(1) \
+    tb/unit/pcs_clocks_timed_tb.sv --top pcs_clocks_timed_tb -sdf $(4):pcs_clocks_timed_tb.dut.netlist=$(1)/timed.sdf \
+    -tchk_report $(1)/violations.txt > $(1)/simulation.log 2>&1; true; }
+timed_report = python3 tools/timed_report.py --log $(1)/simulation.log --violations $(1)/violations.txt --name $(2)
+
+.PHONY: rate-switch-timed rate-switch-timed-cases
+
+rate-switch-timed: $(TIMED_INPUTS)
+	@failed=0; \
+	for run in $(TIMED_RUNS); do \
+	  corner=$${run%%:*}; column=$${run##*:}; folder=$(TIMED_DIR)/$$corner; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  if ! $(call timed_sdf,$$corner,$$folder/layout.sdf); then \
+	    echo "rate-switch-timed $$corner: FAIL, no delay file, $$(tail -n 1 $$folder/layout.sdf.log)"; failed=1; continue; \
+	  fi; \
+	  if ! { $(call timed_run,$$folder,$(TIMED_NETLIST),$$folder/layout.sdf,$$column); }; then \
+	    echo "rate-switch-timed $$corner: FAIL, no simulation copy, $$(tail -n 1 $$folder/copy.log)"; failed=1; continue; \
+	  fi; \
+	  $(call timed_report,$$folder,rate-switch-timed-$$corner) > $$folder/result.txt || failed=1; \
+	  cat $$folder/result.txt; \
+	  rm -rf $$folder/cache $$folder/netlist.v $$folder/timed.sdf; \
+	done; \
+	exit $$failed
+
+# each case spoils the netlist (timed_netlist_*) or the SS delay file (timed_delays_*), and the run must fail with
+# the case's message
+rate-switch-timed-cases: $(TIMED_INPUTS)
+	@mkdir -p $(TIMED_DIR)/cases
+	@$(call timed_sdf,SS,$(TIMED_DIR)/cases/layout.sdf) || { echo "no delay file, $$(tail -n 1 $(TIMED_DIR)/cases/layout.sdf.log)"; exit 1; }
+	@for case in tests/cases/timed_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  folder=$(TIMED_DIR)/cases/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  netlist=$(TIMED_NETLIST); delays=$(TIMED_DIR)/cases/layout.sdf; \
+	  case $$name in \
+	    timed_netlist_*) sed -f $$case $$netlist > $$folder/spoiled.v; netlist=$$folder/spoiled.v;; \
+	    timed_delays_*) sed -f $$case $$delays > $$folder/spoiled.sdf; delays=$$folder/spoiled.sdf;; \
+	    *) echo "$$name: neither a netlist nor a delay file case"; exit 1;; \
+	  esac; \
+	  if cmp -s $$netlist $(TIMED_NETLIST) && cmp -s $$delays $(TIMED_DIR)/cases/layout.sdf; then \
+	    echo "$$name: the edit changed nothing"; exit 1; \
+	  fi; \
+	  { $(call timed_run,$$folder,$$netlist,$$delays,max); } || { echo "$$name: no simulation copy, $$(tail -n 1 $$folder/copy.log)"; exit 1; }; \
+	  if $(call timed_report,$$folder,$$name) > $$folder/result.txt; then \
+	    echo "$$name: the report passed a spoiled run"; exit 1; \
+	  fi; \
+	  if ! grep -qf tests/cases/$$name.expect $$folder/result.txt; then \
+	    echo "$$name: the report failed, but not with: $$(cat tests/cases/$$name.expect)"; exit 1; \
+	  fi; \
+	  echo "$$name: caught, $$(grep -f tests/cases/$$name.expect $$folder/result.txt | head -n 1)"; \
+	  rm -rf $$folder/cache $$folder/netlist.v $$folder/timed.sdf $$folder/spoiled.v $$folder/spoiled.sdf; \
+	done
+
+# the whole rate-switch test: both benches on the RTL and the netlist, the bench with the layout's delays, and the
+# duty cycle of the layout by STA
 .NOTPARALLEL: rate-switch-test
-rate-switch-test: rate-switch rate-switch-netlist rate-switch-top duty-cycle
+rate-switch-test: rate-switch rate-switch-netlist rate-switch-top rate-switch-timed duty-cycle
 
 # the check must pass on the design and fail once an unknown is forced onto a control output
 reset-xcheck:
