@@ -668,7 +668,14 @@ rate-switch-top             pass on the RTL (140,826 checks) and on  n/a
 duty-cycle                  six sessions, figures above              n/a
 rate-switch-cases           rising-edge enables caught, core_clk     n/a
                             high phase of 0.050 ns
+rate-switch-timed           pass at SS and FF (section Timed         n/a
+                            rate-switch bench)
 =========================== ======================================== ==========
+
+The timed bench was added after release 1.0 and run on the same layout: in
+a clean clone of commit b8e1f30, ``make rate-switch-test
+rate-switch-timed-cases rate-switch-cases`` rebuilt the layout (its final
+DEF equal to run 18's) and passed in 12 min 53 s.
 
 The simulations above run without delays. They show that the mux switches
 without a short phase and that the interlock holds on the netlist as laid
