@@ -50,3 +50,4 @@ Records
 - 011_run17.rst (the run of record)
 - 012_timing_runtime.rst (where a timing session of the run 16 layout spends its time)
 - 013_release.rst (run 18, the release run of release 1.0)
+- 014_timed_rate_switch.rst (the timed rate-switch bench on the layout of run 18)
