@@ -15,7 +15,7 @@ Runs
   (MD5 equal to run 17's) or netlist (SHA-256 equal to the hand-off's
   ``materon_pcs.v``).
 - ``make rate-switch-timed rate-switch-timed-cases`` on that layout, on
-  commit ab6bd85's files: 2 min 42 s for both corners and the three cases.
+  the files of commit b8e1f30: 2 min 42 s for both corners and the three cases.
 - A clean clone of commit b8e1f30 with its own build folder: ``make
   rate-switch-test rate-switch-timed-cases rate-switch-cases`` built the
   layout (final DEF MD5 equal to run 18's) and passed in 12 min 53 s with
