@@ -358,6 +358,9 @@ materon_pcs_rate_a_CORNER.lib   timing model of the tile in rate A, with     rat
                                 the clock pin bounds below                   driving cell
 materon_pcs_rate_b_CORNER.lib   timing model of the tile in rate B, with     rate_b without SS, TT, FF
                                 the clock pin bounds below                   driving cell
+materon_pcs_scan_shift_         timing model of the tile in scan shift, with scan_shift     SS, TT, FF
+CORNER.lib                      the clock pin bounds below (since release    without
+                                1.0)                                         driving cell
 materon_pcs_CORNER.spef         parasitics of the routed tile                none           SS, TT, FF
 materon_pcs_MODE.sdc            the tile's constraints as timed after the    rate_a,        SS
                                 tree, for rate_a, rate_b and scan_shift      rate_b,
@@ -371,8 +374,9 @@ router's timer: each clock's period, the worst path between its registers for
 each pair of launch and capture edges, the worst pulse width need of its
 register pins in each phase, and the least slack of the cells' own minimum
 periods. The full reports of those paths are kept beside it. A scan_shift
-session at each corner does the same for scan_clk, and its model is not
-handed off. ``scripts/clock_bounds.py`` then writes the view with the bounds
+session at each corner does the same for scan_clk; release 1.0 did not hand
+its model off, and since then it is handed off as the scan_shift view, with
+its own figures as the source of its bounds. ``scripts/clock_bounds.py`` then writes the view with the bounds
 of section Clock pin bounds. It stops when the model's figures are not the
 timer's within 0.02 ps, when a report lacks a figure or has a line it cannot
 read, and when a bound could not be met at the tile's own period. ``make
@@ -380,8 +384,15 @@ handoff-cases`` shows it stopping on a model whose clk_a minimum period is
 the snapshot's 1206.5 ps (``tests/cases/bounds_*``).
 
 The views are checked against the netlist before hand-off: every Liberty view
-and the LEF must carry exactly the netlist's 1,496 port bits, with the same
-directions.
+(nine since the scan_shift views joined) and the LEF must carry exactly the
+netlist's 1,496 port bits, with the same directions.
+
+The scan_shift view times the shift paths at the ports on scan_clk: each
+scan_in bit has setup and hold arcs and each scan_out bit a clock-to-output
+arc, and the pbus, ring and reset inputs are timed on scan_clk too, since
+every register shifts on it. scan_en and test_mode carry no arc, as case
+analysis holds them at 1. clk_a and clk_b remain clock pins with their
+bounds, since the mux enables and their synchronizers stay on them in shift.
 
 Using the timing views
 ----------------------
@@ -562,6 +573,29 @@ lower tile input has no path from the upper tile, a slack is negative, or a
 clock pin lacks a bound or fails it, and ``make load-test-cases`` shows each
 of these on a spoiled LEF or Liberty view of ``tests/cases/load_*``, the last
 on a view without clk_b's minimum period.
+
+Since release 1.0 the test also runs in scan_shift at SS and FF on the
+scan_shift views. The two tiles then form a chain: a top net joins each
+scan_out bit of the upper tile to the scan_in bit of the same chain of the
+lower tile, and every path into the lower tile's 16 scan_in pins must start
+at the upper tile and meet setup and hold on scan_clk, with its scan_shift
+uncertainty (150 ps setup, 8 ps hold); the scan pins lie on the east edge,
+so no abutment is asked of them. A chip that chains the tiles in another
+order joins other bits, over the same kind of arcs. ``make
+load-test-cases`` shows it failing on a scan_shift view whose scan_in bit 7
+has no setup arc and on one whose scan_out bit 3 is slow
+(``tests/cases/load_scan_*``). On the views of run 18's layout, with the
+rate views byte for byte those of run 18 and their reports unchanged:
+
+====== ================ ===============
+Corner scan setup (ps)  scan hold (ps)
+====== ================ ===============
+SS     4185.6           246.6
+FF     4537.5           112.9
+====== ================ ===============
+
+Hold binds at FF: scan_clk may reach the lower tile at most 112.9 ps after
+the upper one, before any wire between them, which only adds to hold slack.
 
 On the views of run 16 (``make handoff load-test`` on the routed layout of
 commit ddce3f9) every pair met, on M5 and M7, and the worst tile-to-tile

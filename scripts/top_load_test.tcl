@@ -9,8 +9,19 @@ set directory [file dirname $report]
 file mkdir $directory
 set_thread_count 4
 
-# the interface budgets in ps, as the tile's constraints set them
-set setup_uncertainty 25.0
+# the clock between the tiles, its uncertainties and the interface budgets in ps, as the tile's constraints set
+# them: clk_fab carries the packet-buffer bus and the ring, and in scan shift scan_clk carries the scan chains,
+# which have no budget
+set shift [expr {$mode eq "scan_shift"}]
+if {$shift} {
+  set link_clock scan_clk
+  set setup_uncertainty 150.0
+  set groups {scan}
+} else {
+  set link_clock clk_fab
+  set setup_uncertainty 25.0
+  set groups {pbus ring}
+}
 set hold_uncertainty 8.0
 set budgets {pbus {420 450} ring {375 375}}
 
@@ -63,10 +74,10 @@ foreach file $constraints {
     }
   }
 }
-if {![dict exists $periods clk_fab]} {
-  stop "the SDC [lindex $constraints 0] creates no clk_fab"
+if {![dict exists $periods $link_clock]} {
+  stop "the SDC [lindex $constraints 0] creates no $link_clock"
 }
-set period [dict get $periods clk_fab]
+set period [dict get $periods $link_clock]
 
 # each clock pin of the view, and each port that the constraints clock, needs a minimum period and a high and low pulse width
 proc group_at {text start} {
@@ -122,15 +133,22 @@ foreach pin $clock_pins {
   }
 }
 
-# bit pairs that the abutment joins, upper tile's output to lower tile's input
+# bit pairs that the abutment joins, upper tile's output to lower tile's input; in scan shift the pairs of
+# scan chains that a top wire joins from the upper tile's scan_out to the lower tile's scan_in
 set pairs {}
-for {set bit 0} {$bit < 576} {incr bit} {
-  lappend pairs pbus "pbus_out\[$bit\]" "pbus_in\[$bit\]"
+if {$shift} {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend pairs scan "scan_out\[$bit\]" "scan_in\[$bit\]"
+  }
+} else {
+  for {set bit 0} {$bit < 576} {incr bit} {
+    lappend pairs pbus "pbus_out\[$bit\]" "pbus_in\[$bit\]"
+  }
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend pairs ring "ring_out_data\[$bit\]" "ring_in_data\[$bit\]"
+  }
+  lappend pairs ring ring_out_sop ring_in_sop ring ring_out_valid ring_in_valid
 }
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend pairs ring "ring_out_data\[$bit\]" "ring_in_data\[$bit\]"
-}
-lappend pairs ring ring_out_sop ring_in_sop ring ring_out_valid ring_in_valid
 
 # a column of two tiles, each clock on one top-level net
 set netlist $directory/column_$mode.$corner.v
@@ -138,12 +156,18 @@ set clock_nets [lmap pin $clock_pins {format ".%s(%s)" $pin $pin}]
 set channel [open $netlist w]
 puts $channel "module column ([join $clock_pins ", "]);"
 puts $channel "  input [join $clock_pins ", "];"
-puts $channel "  wire \[575:0\] pbus;"
-puts $channel "  wire \[15:0\] ring_data;"
-puts $channel "  wire ring_sop;"
-puts $channel "  wire ring_valid;"
-puts $channel "  materon_pcs upper ([join $clock_nets ", "], .pbus_out(pbus), .ring_out_data(ring_data), .ring_out_sop(ring_sop), .ring_out_valid(ring_valid));"
-puts $channel "  materon_pcs lower ([join $clock_nets ", "], .pbus_in(pbus), .ring_in_data(ring_data), .ring_in_sop(ring_sop), .ring_in_valid(ring_valid));"
+if {$shift} {
+  puts $channel "  wire \[15:0\] scan;"
+  puts $channel "  materon_pcs upper ([join $clock_nets ", "], .scan_out(scan));"
+  puts $channel "  materon_pcs lower ([join $clock_nets ", "], .scan_in(scan));"
+} else {
+  puts $channel "  wire \[575:0\] pbus;"
+  puts $channel "  wire \[15:0\] ring_data;"
+  puts $channel "  wire ring_sop;"
+  puts $channel "  wire ring_valid;"
+  puts $channel "  materon_pcs upper ([join $clock_nets ", "], .pbus_out(pbus), .ring_out_data(ring_data), .ring_out_sop(ring_sop), .ring_out_valid(ring_valid));"
+  puts $channel "  materon_pcs lower ([join $clock_nets ", "], .pbus_in(pbus), .ring_in_data(ring_data), .ring_in_sop(ring_sop), .ring_in_valid(ring_valid));"
+}
 puts $channel "endmodule"
 close $channel
 if {[catch {read_verilog $netlist; link_design column} message]} {
@@ -175,11 +199,14 @@ proc pin_shape {inst name} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lsort -unique $layers]]
 }
 
-# every joined pair must meet on one layer at the shared edge
+# every joined pair must meet on one layer at the shared edge; the scan pairs are joined by a top wire
 set apart {}
 set met 0
 set pin_layers {}
 foreach {group output input} $pairs {
+  if {$group eq "scan"} {
+    continue
+  }
   set out_shape [pin_shape $upper $output]
   set in_shape [pin_shape $lower $input]
   if {![llength $out_shape] || ![llength $in_shape]} {
@@ -198,14 +225,17 @@ foreach {group output input} $pairs {
 if {[llength $apart]} {
   fail "[llength $apart] of [expr {[llength $pairs] / 3}] joined pin pairs do not meet at the abutment, such as [lindex $apart 0]"
 }
+if {!$shift && !$met} {
+  fail "no joined pin pair meets at the abutment"
+}
 
 # top clocks with no wire to both tiles' pins, propagated so that the insertion comes from the views
 dict for {pin clock_period} $periods {
   create_clock -name $pin -period $clock_period [get_ports $pin]
 }
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_fab]
-set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_fab]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks $link_clock]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks $link_clock]
 
 # worst path into each lower tile input, which must start at the upper tile
 proc tile_paths {group delay} {
@@ -237,13 +267,17 @@ proc tile_paths {group delay} {
 set lines {}
 lappend lines "tile to tile, mode $mode, corner $corner, two materon_pcs abutted north to south"
 lappend lines "views: [file tail $lef], [file tail $liberty]"
-lappend lines "clk_fab [format %.3f $period] ps, uncertainty $setup_uncertainty setup and $hold_uncertainty hold, propagated, no wire from the port to both clk_fab pins"
+lappend lines "$link_clock [format %.3f $period] ps, uncertainty $setup_uncertainty setup and $hold_uncertainty hold, propagated, no wire from the port to both $link_clock pins"
 lappend lines "the data nets between the tiles have no wire, only the lower tile's pin load"
-lappend lines [format "abutment: %d of %d joined pin pairs meet at y = %.3f um, on %s" $met [expr {[llength $pairs] / 3}] \
-  [expr {$height / double([$block getDbUnitsPerMicron])}] [join [lsort -unique $pin_layers] " and "]]
+if {$shift} {
+  lappend lines "scan chains: each scan_out of the upper tile joined to the scan_in of the same chain of the lower tile by a top net"
+} else {
+  lappend lines [format "abutment: %d of %d joined pin pairs meet at y = %.3f um, on %s" $met [expr {[llength $pairs] / 3}] \
+    [expr {$height / double([$block getDbUnitsPerMicron])}] [join [lsort -unique $pin_layers] " and "]]
+}
 lappend lines ""
 lappend lines [format "%-6s %6s %12s %-22s %12s %-22s %14s" group paths "setup slack" "worst setup at" "hold slack" "worst hold at" "budget left"]
-foreach group {pbus ring} {
+foreach group $groups {
   set worst {}
   foreach delay {max min} {
     lassign [tile_paths $group $delay] found missing count
@@ -261,13 +295,17 @@ foreach group {pbus ring} {
     }
     lappend worst [format %.1f $slack] [string range $pin 6 end]
   }
-  lassign [dict get $budgets $group] output_budget input_budget
-  lappend lines [format "%-6s %6d %12s %-22s %12s %-22s %11.1f ps" $group $count {*}$worst \
-    [expr {$output_budget + $input_budget - $period}]]
+  if {[dict exists $budgets $group]} {
+    lassign [dict get $budgets $group] output_budget input_budget
+    lappend lines [format "%-6s %6d %12s %-22s %12s %-22s %11.1f ps" $group $count {*}$worst \
+      [expr {$output_budget + $input_budget - $period}]]
+  } else {
+    lappend lines [format "%-6s %6d %12s %-22s %12s %-22s %14s" $group $count {*}$worst none]
+  }
 }
 lappend lines ""
-lappend lines "setup slack is what a wire between the tiles, or clk_fab reaching the lower tile earlier, may take"
-lappend lines "hold slack is what clk_fab reaching the lower tile later may take"
+lappend lines "setup slack is what a wire between the tiles, or $link_clock reaching the lower tile earlier, may take"
+lappend lines "hold slack is what $link_clock reaching the lower tile later may take"
 lappend lines "budget left is output budget plus input budget less the period"
 
 # period and pulse width of every clock pin of both tiles at the periods of the constraints
