@@ -8,7 +8,7 @@ HANDOFF_LAYOUT ?= $(PNR_DIR)/final.odb
 HANDOFF_GDS ?= $(dir $(HANDOFF_LAYOUT))final.gds
 HANDOFF_NETLIST ?= $(dir $(HANDOFF_LAYOUT))final.v
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_LIBERTY := $(foreach mode,rate_a rate_b,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/materon_pcs_$(mode)_$(corner).lib))
+HANDOFF_LIBERTY := $(foreach mode,rate_a rate_b scan_shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/materon_pcs_$(mode)_$(corner).lib))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/materon_pcs_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,rate_a rate_b scan_shift,$(HANDOFF_DIR)/materon_pcs_$(mode).sdc)
 HANDOFF_SESSIONS = $(HANDOFF_DIR)/sessions
@@ -29,7 +29,7 @@ $(HANDOFF_SESSIONS)/materon_pcs_rate_a_%.lib $(HANDOFF_SESSIONS)/clock_figures_r
 $(HANDOFF_SESSIONS)/materon_pcs_rate_b_%.lib $(HANDOFF_SESSIONS)/clock_figures_rate_b_%.rpt: $(HANDOFF_INPUTS)
 	$(call handoff_session,rate_b,$*,liberty figures,1,liberty_rate_b_$*)
 
-# only scan shift clocks scan_clk, so a model of that mode, which is not handed off, gives its bounds
+# only scan shift clocks scan_clk, so the model of that mode also gives scan_clk's bounds in the rate views
 $(HANDOFF_SESSIONS)/materon_pcs_scan_shift_%.lib $(HANDOFF_SESSIONS)/clock_figures_scan_shift_%.rpt: $(HANDOFF_INPUTS)
 	$(call handoff_session,scan_shift,$*,liberty figures,1,liberty_scan_shift_$*)
 
@@ -49,6 +49,10 @@ $(HANDOFF_DIR)/materon_pcs_rate_a_%.lib: $(HANDOFF_SESSIONS)/materon_pcs_rate_a_
 
 $(HANDOFF_DIR)/materon_pcs_rate_b_%.lib: $(HANDOFF_SESSIONS)/materon_pcs_rate_b_%.lib $(HANDOFF_SESSIONS)/clock_figures_rate_b_%.rpt $(BOUNDS_INPUTS)
 	$(call clock_bounds,$<,rate_b,$*,$@)
+
+# the scan shift view, for the chip's timing of the scan chains from tile to tile
+$(HANDOFF_DIR)/materon_pcs_scan_shift_%.lib: $(BOUNDS_INPUTS)
+	$(call clock_bounds,$<,scan_shift,$*,$@)
 
 $(HANDOFF_DIR)/materon_pcs.lef: $(HANDOFF_INPUTS)
 	$(call handoff_session,rate_a,SS,lef,0,lef)
@@ -155,7 +159,8 @@ duty-cycle-cases: $(HANDOFF_LAYOUT:.odb=.def) $(DUTY_CYCLE_INPUTS)
 	  rm -f $$run.def; \
 	done
 
-# two tiles abutted north to south and timed tile to tile from the views, as a chip's top would read them
+# two tiles abutted north to south and timed tile to tile from the views, as a chip's top would read them: the bus
+# and the ring in both rates, the scan chains from one tile to the next in scan shift
 LOAD_TEST_DIR ?= $(HANDOFF_DIR)/load_test
 LOAD_TEST_CORNERS := SS FF
 
@@ -168,32 +173,35 @@ load_session = MODE=$(1) CORNER=$(2) TILE_LEF=$$(realpath $(3)) TILE_LIBERTY=$$(
 load-test: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_LIBERTY) $(HANDOFF_SDC) scripts/top_load_test.tcl
 	@mkdir -p $(LOAD_TEST_DIR)
 	@failed=0; \
-	for mode in rate_a rate_b; do \
+	for mode in rate_a rate_b scan_shift; do \
 	  for corner in $(LOAD_TEST_CORNERS); do \
 	    run=$(LOAD_TEST_DIR)/$$mode.$$corner; \
 	    rm -f $$run.rpt; \
 	    $(call load_session,$$mode,$$corner,$(HANDOFF_DIR)/materon_pcs.lef,$(HANDOFF_DIR)/materon_pcs_$${mode}_$$corner.lib,$$run) || failed=1; \
 	    if [ -s $$run.rpt ]; then \
-	      sed -n "s/^\(pbus\|ring\|clk_[a-z]*\|rx_clk[01]\|scan_clk\) .*/$$mode $$corner: &/p; /^\(pass\|FAIL\)/p" $$run.rpt; \
+	      sed -n "s/^\(pbus\|ring\|scan\|clk_[a-z]*\|rx_clk[01]\|scan_clk\) .*/$$mode $$corner: &/p; /^\(pass\|FAIL\)/p" $$run.rpt; \
 	    else echo "$$mode $$corner: no report, $$(tail -n 1 $$run.log)"; failed=1; fi; \
 	  done; \
 	done; \
-	cat $(foreach mode,rate_a rate_b,$(foreach corner,$(LOAD_TEST_CORNERS),$(LOAD_TEST_DIR)/$(mode).$(corner).rpt)) \
+	cat $(foreach mode,rate_a rate_b scan_shift,$(foreach corner,$(LOAD_TEST_CORNERS),$(LOAD_TEST_DIR)/$(mode).$(corner).rpt)) \
 	  > $(LOAD_TEST_DIR)/load_test.rpt 2>/dev/null || failed=1; \
 	exit $$failed
 
-# each case spoils the LEF or the rate_a SS Liberty and must fail with its message
-load-test-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib $(HANDOFF_SDC) scripts/top_load_test.tcl
+# each case spoils the LEF, the rate_a SS Liberty or the scan_shift SS Liberty (load_scan_*) and must fail with its message
+load-test-cases: $(HANDOFF_DIR)/materon_pcs.lef $(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib $(HANDOFF_DIR)/materon_pcs_scan_shift_SS.lib \
+  $(HANDOFF_SDC) scripts/top_load_test.tcl
 	@mkdir -p $(LOAD_TEST_DIR)/cases
 	@for case in tests/cases/load_*.sed; do \
 	  name=$$(basename $$case .sed); \
 	  run=$(LOAD_TEST_DIR)/cases/$$name; \
-	  lef=$(HANDOFF_DIR)/materon_pcs.lef; liberty=$(HANDOFF_DIR)/materon_pcs_rate_a_SS.lib; \
+	  lef=$(HANDOFF_DIR)/materon_pcs.lef; mode=rate_a; \
+	  case $$name in load_scan_*) mode=scan_shift;; esac; \
+	  liberty=$(HANDOFF_DIR)/materon_pcs_$${mode}_SS.lib; \
 	  case $$name in \
 	    load_lef_*) sed -f $$case $$lef > $$run.lef; cmp -s $$lef $$run.lef && { echo "$$name: the edit changed nothing"; exit 1; }; lef=$$run.lef ;; \
 	    *) sed -f $$case $$liberty > $$run.lib; cmp -s $$liberty $$run.lib && { echo "$$name: the edit changed nothing"; exit 1; }; liberty=$$run.lib ;; \
 	  esac; \
-	  if $(call load_session,rate_a,SS,$$lef,$$liberty,$$run); then \
+	  if $(call load_session,$$mode,SS,$$lef,$$liberty,$$run); then \
 	    echo "$$name: the load test passed a spoiled view"; exit 1; \
 	  fi; \
 	  if ! grep -qf tests/cases/$$name.expect $$run.log; then \
