@@ -597,6 +597,13 @@ FF     4537.5           112.9
 Hold binds at FF: scan_clk may reach the lower tile at most 112.9 ps after
 the upper one, before any wire between them, which only adds to hold slack.
 
+In a clean clone of commit b51cdab with its own build folder, ``make handoff
+handoff-cases load-test load-test-cases rate-switch-test rate-switch-cases
+rate-switch-timed-cases`` rebuilt the layout (final DEF equal to run 18's)
+and passed in 17 min 9 s, with these figures. The 15 view files of release
+1.0 came out byte for byte those of run 18, beside the three new scan_shift
+views.
+
 On the views of run 16 (``make handoff load-test`` on the routed layout of
 commit ddce3f9) every pair met, on M5 and M7, and the worst tile-to-tile
 slacks read:
