@@ -358,7 +358,7 @@ materon_pcs_rate_a_CORNER.lib   timing model of the tile in rate A, with     rat
                                 the clock pin bounds below                   driving cell
 materon_pcs_rate_b_CORNER.lib   timing model of the tile in rate B, with     rate_b without SS, TT, FF
                                 the clock pin bounds below                   driving cell
-materon_pcs_scan_shift_         timing model of the tile in scan shift, with scan_shift     SS, TT, FF
+materon_pcs_scan_shift\_        timing model of the tile in scan shift, with scan_shift     SS, TT, FF
 CORNER.lib                      the clock pin bounds below (since release    without
                                 1.0)                                         driving cell
 materon_pcs_CORNER.spef         parasitics of the routed tile                none           SS, TT, FF

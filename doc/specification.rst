@@ -393,7 +393,7 @@ full flag: at most one word is written in a core cycle, and clk_fab at
 1.2 GHz is faster than either core clock.
 
 Ring node, configuration and counters (u_ring, u_counters)
----------------------------------------------------------
+----------------------------------------------------------
 
 The ring node forwards every ring word with a fixed delay, executes packets
 addressed to the tile and holds the configuration and status registers on
@@ -504,7 +504,7 @@ Mode   test_mode scan_en Core registers on    rx clocks  Corners
 ====== ========= ======= ==================== ========== ========================
 rate_a 0         0       clk_a                830 MHz    setup SS, hold SS and FF
 rate_b 0         0       clk_b                415 MHz    setup SS, hold SS and FF
-scan_  1         1       scan_clk, every      scan_clk   setup SS, hold SS and FF
+scan\_ 1         1       scan_clk, every      scan_clk   setup SS, hold SS and FF
 shift                    register
 ====== ========= ======= ==================== ========== ========================
 
