@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Judges one run of the timed rate-switch bench from Poppy's log and its timing-check report.
-
-The run passes only when:
-  - Poppy's [sdf] line says every cell entry of the delay file matched (none missing, no cell type mismatch),
-    with no parse error, no unresolved interconnect and no skipped construct;
-  - the bench printed the time from which timing checks count, and BENCH PASS;
-  - the report written by -tchk_report parses row by row, and no row lies at or after that time
-    (rows before it come from the netlist leaving its unknown start state, and are counted);
-  - Poppy's [tchk] summary gives the same number of rows as the report.
-"""
 import argparse
 import re
 import sys

@@ -1,5 +1,3 @@
-"""Copy a gate netlist with output ports of its top turned into inner wires."""
-
 import re
 import sys
 
