@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Cells of a synthesized netlist by unit.
-
-Registers and macros carry their unit in their names (u_chien.*), gates carry
-none. Each gate is given the unit of the nearest register or macro that its
-output reaches, by a search backwards from all of them at once, so a gate
-shared by two units counts once, with the nearer.
-"""
 import argparse
 import collections
 import re
@@ -92,6 +85,8 @@ def main():
             if pin in OUTPUT_PINS:
                 driver_of[net] = name
 
+    # a gate belongs to the nearest register or macro that it feeds, found backwards from all of them at once,
+    # so a gate shared by two units counts once, with the nearer
     owner = {}
     queue = collections.deque()
     for _, unit, nets in seeds:

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the ports of the hand-off views with the final netlist."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Sets the minimum period and pulse widths of the clock pins of a timing view from its session's clock figures."""
-
 import argparse
 import os
 import re

@@ -1,13 +1,9 @@
-"""Stream the routed DEF to GDS with the cells' own layouts, with KLayout.
-
-Run as: python3 scripts/gds_merge.py DEF OUT.gds TECH.lyt LEF... -- GDS...
-Macros without a layout (the register files) stay as empty cells.
-"""
 import sys
 
 import klayout.db as db
 
 
+# macros without a layout (the register files) stay as empty cells
 def main(argv):
     if "--" not in argv or len(argv) < 5:
         print("usage: gds_merge.py DEF OUT.gds TECH.lyt LEF... -- GDS...", file=sys.stderr)

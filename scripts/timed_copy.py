@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""A simulation copy of a layout netlist with its delay file, for the timed rate-switch bench.
-
-Writes into the output folder:
-  netlist.v    the netlist with every cell on its RVT model (the kit has simulation models of RVT only)
-  timed.sdf    the delay file with the cell types renamed to match, and without the timing checks of the
-               synchronizers' first stages and the reset release checks of the clock unit's reset synchronizers,
-               whose inputs change at any time by design
-  probes.svh   the clock pins that the bench watches: the core clock leaves reached from the mux output
-               through buffers and inverters, a sample of them, and the clock pins of the select synchronizers
-"""
 import argparse
 import collections
 import os

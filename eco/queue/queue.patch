@@ -80,7 +80,7 @@ diff -ruN a/rtl/pcs_syndrome.sv b/rtl/pcs_syndrome.sv
 +  // allow three codewords in progress or queued, so that a sub-port never waits
 +  // for the other's solver run; one entry holds them, because the solver holds one
 +  // ended codeword and the entry the next, and the third ends at least 14 cycles
-+  // after the solver pops the entry
++  // after the search takes the first, by when the solver has popped the entry
    assign reserved_next = reserved + {1'b0, codeword_start} - {1'b0, pop};
    assign ready = (|segment_free_next) & (reserved_next != 2'd3);
  
