@@ -7,7 +7,7 @@ QUEUE_PNR_DIR = $(QUEUE_DIR)/pnr
 QUEUE_PATCH = eco/queue/queue.patch
 QUEUE_COPIED = $(shell git ls-files -- Makefile design.json doc/specification.rst flow model rtl scripts tb tests tools 2>/dev/null)
 
-.PHONY: queue-source queue-synth queue-equivalence queue-eco queue-gds queue-rtl-checks queue-layout-checks queue-checks
+.PHONY: queue-source queue-synth queue-equivalence queue-eco queue-except queue-gds queue-rtl-checks queue-layout-checks queue-checks
 
 # the copy is made anew when the patch or a copied file changes
 $(QUEUE_DIR)/source.sha256: content-stamps
@@ -69,3 +69,10 @@ queue-layout-checks: $(QUEUE_DIR)/design.json $(QUEUE_PNR_DIR)/final.gds $(QUEUE
 	$(QUEUE_LAYOUT_MAKE) rate-switch-test rate-switch-cases rate-switch-timed-cases
 
 queue-checks: queue-rtl-checks queue-layout-checks
+
+# the committed except list of the frozen check must be the one that the ECO wrote
+queue-except: $(QUEUE_PNR_DIR)/final.odb
+	@cmp -s $(QUEUE_PNR_DIR)/frozen_except.toml eco/queue/frozen_except.toml || \
+	  { diff $(QUEUE_PNR_DIR)/frozen_except.toml eco/queue/frozen_except.toml | head -n 5; \
+	    echo "eco/queue/frozen_except.toml differs from the ECO's list"; exit 1; }
+	@echo "eco/queue/frozen_except.toml equals the ECO's list, $$(grep -c '^  "' eco/queue/frozen_except.toml) names"

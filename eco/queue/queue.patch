@@ -1076,6 +1076,16 @@ diff -ruN a/tests/cases/syndrome_queue_overflow.sed b/tests/cases/syndrome_queue
 +++ b/tests/cases/syndrome_queue_overflow.sed
 @@ -0,0 +1 @@
 +s/head_valid <= codeword_end | (head_valid \& ~pop);/head_valid <= codeword_end | head_valid;/
+diff -ruN a/tests/cases/syndrome_queue_reserved_low_bit.expect b/tests/cases/syndrome_queue_reserved_low_bit.expect
+--- a/tests/cases/syndrome_queue_reserved_low_bit.expect
++++ b/tests/cases/syndrome_queue_reserved_low_bit.expect
+@@ -0,0 +1 @@
++decoder_ready is .*, the admission rule gives 1
+diff -ruN a/tests/cases/syndrome_queue_reserved_low_bit.sed b/tests/cases/syndrome_queue_reserved_low_bit.sed
+--- a/tests/cases/syndrome_queue_reserved_low_bit.sed
++++ b/tests/cases/syndrome_queue_reserved_low_bit.sed
+@@ -0,0 +1 @@
++s/      reserved <= reserved_next;/      reserved <= {reserved_next[1], 1'b0};/
 diff -ruN a/tests/cases/syndrome_queue_reset_on_end.expect b/tests/cases/syndrome_queue_reset_on_end.expect
 --- a/tests/cases/syndrome_queue_reset_on_end.expect
 +++ b/tests/cases/syndrome_queue_reset_on_end.expect
