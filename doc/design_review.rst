@@ -153,8 +153,129 @@ Findings
        valid term and enable can change no output, and mutants there
        survive every bench.
      - minor
-     - One queue entry is enough. The RTL is frozen, and the change needs a
-       new synthesis, layout and sign-off run, so it stays open until the
-       next RTL change.
-     - syndrome-queue unit bench (assertion over about 105,000 codewords),
-       mutant survivors 14 and 22
+     - One queue entry is enough. Release 1.0 kept the frozen RTL, and
+       release 1.1 removes the tail by a functional ECO on release 1.0's
+       routed database (section Release 1.1 change below).
+     - release 1.0: syndrome-queue unit bench (assertion over about 105,000
+       codewords), mutant survivors 14 and 22; release 1.1: the patched
+       unit bench and the sign-off of the ECO configuration
+
+Release 1.1 change
+==================
+
+Release 1.1 removes the syndrome queue's tail (finding R6) by a patch of the
+RTL and its unit bench and by a script on release 1.0's routed database. The
+plan of the change was reviewed first (E1 to E4). The patch was then
+reviewed before the ECO script was written, with the requirements, the plan
+and release 1.0's RTL as input. The cases worked were the queue timeline in
+1x100G, 2x50G and rate B, aborted codewords, each domain's reset alone,
+quiesce and the port-mode change, and scan capture. No legal sequence was
+found that overflows the single entry or loses or corrupts a codeword. The
+tightest 2x50G case has sub-port 0 end at cycle 0 and be popped at cycle 1,
+and sub-port 1 end at cycle 1 and wait at the head until cycle 33. The next
+codeword can end no earlier than cycle 47, so the margin is 14 cycles. A
+lockstep run of release 1.0's unit against the patched unit showed no
+difference at the ports in about 2.1 million cycles. Findings Q1 to Q4 below
+concern how the change is carried out, tested and argued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Removing the tail flops, tail_valid and the tail gate leaves the tail
+       gate's clock subtree without a driver and the next-state and select
+       gates of tail_valid without loads. The structure check fails and the
+       layout carries floating buffers.
+     - serious
+     - The ECO sweeps every cell left without loads, and fails if any input
+       pin is left without a driver. Each removed or reconnected cell is
+       named under the frozen check's except list with its reason.
+     - sign-off checks structure and frozen of the ECO configuration, the
+       ECO's report of removed cells (947, of them 21 clock buffers)
+   * - E2
+     - The release netlist enables the head gate by
+       codeword_end & (~head_valid | pop), which holds the head in the
+       unreachable state head_valid = 1, pop = 0, codeword_end = 1. The
+       patch loads it there, and equivalence fails on all 307 head flops.
+     - serious
+     - The patch enables the head gate by codeword_end alone and sets
+       head_valid with priority over pop. The ECO connects the gate's enable
+       to the tail gate's enable net and rebuilds head_valid's next state
+       with tail_valid at 0.
+     - sign-off checks equiv and rtl of the ECO configuration, the
+       equivalence check of the ECO'd netlist (make queue-equivalence), the
+       unit bench's overflow error and case syndrome_queue_head_enable
+   * - E3
+     - 13,604 counts the synthesized registers with the 11 register files and
+       without the 31 flops of u_clocks. The routed netlist holds 13,624
+       flops, so 13,604 - 308 fails on the layout by 20.
+     - moderate
+     - The targets are counted on the ECO'd netlist: 13,316 flops, 12 clock
+       gates and 2,512 gated flops.
+     - the count of the ECO'd netlist by make queue-counts, in the run
+       record of the ECO
+   * - E4
+     - Closing the chains around 308 flops shortens the core chains, and a
+       chain that loses an odd count changes polarity, while the
+       integration notes keep 858 or 859 flops and the old inverted list.
+     - moderate
+     - The ECO traces each chain from scan_in to scan_out and writes its
+       length and polarity. The chain table of the integration notes is
+       rewritten from that report.
+     - scan shift of all 16 chains of the ECO'd netlist held to the ECO's
+       table (make queue-layout-checks)
+   * - Q1
+     - In the release netlist 210 of the 307 head muxes invert (209 OAI22,
+       1 OAI21), so the mux input on the new-entry side is the complement
+       of what the head must load. The net that fed the tail flop of the
+       same bit has the right polarity, but for 136 bits the tail flop is
+       that net's only load. Removing the tail and sweeping before the head
+       is reconnected deletes those drivers, and the head stores the
+       complement.
+     - serious
+     - The ECO connects each head flop's D to the net at the D pin of the
+       tail flop of the same bit, before anything is removed, so the
+       drivers keep a load and the muxes are what the sweep takes.
+     - make queue-equivalence and sign-off check equiv, register by
+       register
+   * - Q2
+     - The first patch held the RTL alone. Release 1.0's queue bench does
+       not compile against it (it reads tail_valid), the case
+       syndrome_queue_end_on_pop edits a line the patch removes, and the
+       specification still describes two entries and 2,819 gated flops.
+     - minor
+     - The patch carries the new unit bench and seven spoiled cases of the
+       one-entry unit, and the specification describes release 1.1.
+     - make queue-rtl-checks (unit benches and their cases in the patched
+       copy)
+   * - Q3
+     - The patch's comment on the admission rule said that the third
+       codeword ends at least 14 cycles after the solver pops the entry.
+       With both sub-ports ending one cycle apart while the solver is idle,
+       the third ends in the very cycle of the pop.
+     - minor
+     - The 14 cycles count from the search taking the first codeword, by
+       when the entry has been popped. The comment says so.
+     - review; the unit bench prints the least e(j+2) - d(j), 14 in every
+       seed
+   * - Q4
+     - The specification's argument bounded the search from the wrong side
+       (a result taken no earlier than 33 cycles after the last beat). The
+       proof needs the upper bound, which holds only because nothing below
+       the search holds an error list. A bench that holds list_ready low 60
+       of every 200 cycles keeps every stated premise, yet three codewords
+       wait for the search at once.
+     - minor
+     - The specification derives the bound from
+       d(j) = max(e(j) + 33, d(j-1) + 46) and states why it holds: three
+       error lists, and a correction that never stalls. A stall below the
+       search would overflow the single entry.
+     - specification, section Syndrome (u_syndrome); the unit bench's
+       measured least margin of 14 cycles
+

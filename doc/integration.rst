@@ -314,21 +314,32 @@ with scan_en on a buffer tree. Chain n runs from scan_in[n] to scan_out[n].
 The SDFH flops of the kit have only an inverting output, so a chain returns
 its pattern inverted when its flops and inverters add up to an odd count.
 The 31 flops of u_clocks (the mux flops, the synchronizers and the reset
-synchronizers) lie on no chain. The table is that of run 18, from the chain
-trace of ``make scan-shift`` on its routed netlist.
+synchronizers) lie on no chain. The table is that of release 1.1, from the
+chain report of the ECO (``build/queue/pnr/chains.txt``), which traces each
+chain from scan_in to scan_out after the ECO has closed the chains around
+the 308 removed flops. The scan shift of the ECO'd netlist is held to that
+report (``make queue-layout-checks``).
 
-=========== ========== =========== ==================
-Chains      Domain     Flops each  Inverted
-=========== ========== =========== ==================
-0 to 11     core       858 or 859  1, 3, 5, 6, 8,
-                                   10 and 11
-12          rx_clk0    703         yes
-13          rx_clk1    703         yes
-14, 15      clk_fab    942         no
-=========== ========== =========== ==================
+=========== ========== =========== ========== ==========================
+Chain       Domain     Flops       Inverted   Release 1.0
+=========== ========== =========== ========== ==========================
+0, 2, 4     core       858         no         858
+1, 3, 5     core       859         yes        859
+6           core       851         yes        859
+7           core       788         no         858
+8           core       805         yes        859
+9           core       798         no         858
+10          core       769         yes        859
+11          core       833         yes        859
+12          rx_clk0    703         yes        703
+13          rx_clk1    703         yes        703
+14, 15      clk_fab    942         no         942
+=========== ========== =========== ========== ==========================
 
-The chains hold 13,593 flops. To shift, hold test_mode and scan_en high and
-the four resets asserted, give clk_a and clk_b a few cycles so that the core
+The ECO removed an even count from each chain it shortened, so every chain
+keeps release 1.0's polarity. The chains hold 13,285 flops (13,593 in
+release 1.0). To shift, hold test_mode and scan_en high and the four resets
+asserted, give clk_a and clk_b a few cycles so that the core
 mux enables clear, and shift on scan_clk at 200 MHz at most. test_mode puts
 every clock root on scan_clk.
 

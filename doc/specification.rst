@@ -289,43 +289,73 @@ The unit computes the 30 syndromes S_j = c(alpha^j), j = 0 to 29, by Horner's
 rule, S symbols a beat, with one accumulator set for each sub-port. It writes
 each beat into the codeword buffer in the same cycle that it takes it. When
 the last beat of a codeword has been taken, the syndromes, the sub-port, the
-marker and abort flags and the codeword's buffer address enter the two-entry
-syndrome queue of the key-equation solver. The decoder is ready for a new
-codeword when a buffer segment is free and at most two codewords are in
-progress or queued. A third codeword may start while two wait, because it
-ends at least 45 cycles after its first beat and the solver takes a queue
-entry within about 33 cycles. A solver slower than one codeword every 46
-cycles would need the limit lowered to two.
+marker and abort flags and the codeword's buffer address load the one-entry
+syndrome queue of the key-equation solver. The entry's 307 flops are clocked
+through a gate enabled by codeword_end, and head_valid is set by
+codeword_end and cleared by the solver's pop, the set winning when both come
+in one cycle. An end while the entry is full and not popped is an overflow,
+which the RTL asserts. The decoder is ready for a new codeword when a buffer
+segment is free and at most two codewords are in progress or queued.
 
-The second queue entry is never occupied. The solver pops an entry no
-earlier than one cycle after the codeword's last beat, and the search takes
-the solver's result no earlier than 33 cycles after that beat and at most
-once in 46 cycles. With at most one beat a cycle and at most two codewords in
-progress, at most 2 + (L - 2)/46 codewords end in any window of L cycles, so
-at most two have ended that the search has not taken, one in the solver and
-one at the queue head. The tail would need a third. The syndrome-queue unit
-bench asserts this over about 105,000 codewords of random 2x50G schedules
-(four seeds), and no run of the top-level testbench fills it either. The
-bench fails on a unit that sends a codeword ending in the cycle of a pop to
-the tail (case syndrome_queue_end_on_pop of make unit-test-cases, caught at
-cycle 172). With the admission limit taken out, so that ready follows the
-free segments alone, the tail still stays unused, as the argument expects,
-since it rests on the two sub-ports and not on the limit. The two mutants of
-the tail's valid term and clock enable therefore survive, and the tail is a
-sizing fault of the plan (design review, finding R6).
+Release 1.0 had a second entry, the tail, which no legal input fills
+(design review, finding R6). Release 1.1 removes it by an ECO on release
+1.0's layout (section Release 1.1 in the release notes).
+
+The single entry never overflows. Let e(j) be the cycle in which the last
+beat of codeword j is taken, p(j) the cycle in which the solver pops it and
+d(j) the cycle in which the search takes its result. The entry is set at
+e(j) + 1, and the solver pops it in that cycle at the earliest. From a pop at
+p the 30 iterations end at p + 30, the result moves at p + 31 and can be
+taken at p + 32, so d(j) >= e(j) + 33. The search takes a result at most once
+in 46 cycles and never waits for an error list. There are three lists, each
+free 98 cycles after its take and needed again no earlier than 138 cycles
+after it, and the correction read never stalls. So
+
+    d(j) = max(e(j) + 33, d(j-1) + 46) = e(j-i) + 33 + 46 i for some i >= 0,
+
+and the solver is free for codeword j+1 once the search takes j, so
+p(j+1) <= max(e(j+1) + 1, d(j)). Take the i of the formula. In the window
+from e(j-i) to e(j+2), the i + 2 codewords j-i+1 to j+2 end. At most one of
+them, on the other sub-port, was in progress at e(j-i) and needs at least one
+beat in the window, and the other i + 1 need all 46 beats in it. With at
+most one beat a cycle,
+
+    e(j+2) >= e(j-i) + 46 (i + 1) + 1 = d(j) + 14.
+
+Since also e(j+2) >= e(j+1) + 1, the third codeword ends no earlier than the
+pop of the second, p(j+1) <= e(j+2). Where the two fall in one cycle, the
+set wins and the entry takes the new codeword as the old one leaves. The
+margin is B - 32 cycles, 14 at B = 46. In 1x100G and 1x50G only one codeword
+is in progress at a time and the margin is 59 cycles. Rate B changes no count
+of core cycles. The bound rests on the admission of at most one codeword a
+sub-port at a time and on a search that never waits, not on the admission
+limit: a stall below the search would overflow the single entry.
+
+The unit bench (make unit-tests on release 1.1's sources) checks at the
+unit's ports that no codeword ends while the entry is full and not popped,
+compares every popped entry with the codeword that ended first, and follows
+every codeword that ends in the cycle of a pop to its result. It runs
+2x50G schedules with hold strategies, bursts in which both sub-ports end
+15-error codewords one cycle apart, aborted codewords, resets with the entry
+full, in the cycle of a pop, mid-codeword and in the cycle of a last beat,
+and 1x100G and rate B pacing. In the run of make unit-tests, 15,956
+codewords ended, 1,667 of them in the cycle of a pop, no overflow occurred,
+and the least e(j+2) - d(j) was 14 cycles, the bound exactly. Seven spoiled
+copies of the unit fail the bench (make unit-test-cases): a pop that wins
+over the set, an entry never cleared (the bench's overflow error), the
+admission limit taken out, the admission count's low bit held at 0, a gate
+enable of codeword_end & ~head_valid, the abort flag dropped, and head_valid
+loaded by a reset.
 
 The bench also holds decoder_ready to the admission rule in every cycle. It
 counts the segments in use (a first beat takes one, a buffer release gives
 one back) and the codewords admitted (a first beat adds one, a solver pop
-takes one away) at the unit's ports, and after each edge both ready bits
-must equal "a segment free and at most two admitted". In the run of make
-unit-tests the limit alone held ready low in 28,183 cycles (23,271 to 24,631
-with seeds 1 to 3), and a probe of that run found both sub-ports within a
-codeword in every one of them: in these schedules the limit never delays a
-start and shows only at the ready port. With the limit taken out, the bench
-fails at cycle 864 (case syndrome_queue_no_admission_limit of make
-unit-test-cases). A run in which the limit never holds ready low fails as
-well; a copy of the bench that sent on one sub-port only was seen to fail so.
+takes one away) at the unit's ports, and after each edge the ready bits
+must equal "a segment free and at most two admitted", the upper bit only in
+2x50G. In the run of make unit-tests the limit alone held ready low in
+39,222 cycles. With the limit taken out, the bench fails at cycle 4,074
+(case syndrome_queue_no_admission_limit). A run in which the limit never
+holds ready low fails as well.
 
 Key-equation solver (u_kes)
 ---------------------------
@@ -539,8 +569,7 @@ Group                           Gates     Flops          Enable                 
 Solver array, copies, counter k 8         140 to 180     load or running              31
                                           each, 1,366
 Solver result                   1         327            move                         1
-Syndrome queue head             1         307            head load                    1
-Syndrome queue tail             1         307            codeword_end                 1
+Syndrome queue                  1         307            codeword_end                 1
 Counters                        1         256            result_valid or rst          1, and every reset cycle
 Counter mirror                  1         256            copy_now                     1 a handshake
 =============================== ========= ============== ============================ ==========================
@@ -548,8 +577,9 @@ Counter mirror                  1         256            copy_now               
 The solver has one gate for each broadcast group of about eight elements, so
 that each gate can sit beside its group and drive a small subtree. In 1x100G
 the array is clocked for 31 of every 57.6 core cycles at the line rate and of
-every 46 when backlogged, and not at all while idle. Of the 13,624 registers,
-2,819 are behind a gate.
+every 46 when backlogged, and not at all while idle. Of the 13,316 registers
+of release 1.1, 2,512 are behind one of its 12 gates (release 1.0 had 13
+gates in front of 2,819 of 13,624).
 
 Every enable comes from a register through at most a few gates, because the
 latch of the gate must settle before the rising edge at the gate, which comes

@@ -122,14 +122,14 @@ all 46 beats, with gaps allowed between them.
 Syndrome (pcs_syndrome), core clock
 ===================================
 
-Takes the beat stream, writes the codeword buffer and holds the two-entry
+Takes the beat stream, writes the codeword buffer and holds the one-entry
 syndrome queue.
 
 ====================== ===== ==================================================
 Signal                 Dir   Meaning
 ====================== ===== ==================================================
 clk, rst               in
-scan_en                in    top pin, holds the queue's clock gates open
+scan_en                in    top pin, holds the queue's clock gate open
 two_lane               in    static
 beat_*                 in    from the deskew
 decoder_ready[1:0]     out
@@ -138,7 +138,7 @@ buffer_wr_addr[7:0]    out
 buffer_wr_data[127:0]  out   beat in bits 119:0, bits 127:120 zero
 buffer_release         in    a correction read issues beat 0, its segment is free
 buffer_release_subport in    not used, segments come back in order
-queue_valid            out   head of the syndrome queue
+queue_valid            out   the syndrome queue's entry is full
 queue_syndromes[299:0] out   S_j in bits 10j+9:10j
 queue_subport          out
 queue_marker           out

@@ -1,0 +1,210 @@
+=============
+Release notes
+=============
+
+Each release of Materon-PCS is one routed layout, signed off by one whole
+run of the ``signoff`` command from a clean clone, with the project's own
+checks of what the command does not measure. A release is named by its
+commit.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed layout after a functional ECO that
+removes the syndrome queue's tail (design review, finding R6). The RTL,
+testbench, flow and sign-off configuration of release 1.0 stay as they are
+and rebuild its database byte for byte. The change is a patch of the RTL, the
+unit bench and its spoiled cases (``eco/queue/queue.patch``), which make
+applies to a copy under ``build/queue/source``, and a script on the routed
+database (``eco/queue/eco.tcl``). The sign-off configuration of the release
+is ``signoff/materon_pcs_queue_eco.toml``: the same locked limits, the
+patched copy as the design, its synthesis as the reference of the
+equivalence check, and a frozen table against release 1.0's final DEF.
+
+The ECO
+-------
+
+The script reads release 1.0's ``build/pnr/final.odb`` and finds the queue's
+cells by name. In this order it
+
+1. connects the D pin of each head flop to the net at the D pin of the tail
+   flop of the same bit, which carries the new entry in the polarity the
+   head stores (the head's own mux input is the complement on 210 bits),
+2. connects the head gate's enable to the net that enabled the tail gate,
+   codeword_end,
+3. closes each scan chain around the flops to be removed, by connecting
+   each following scan input to the net at the scan input of the first
+   removed flop of the run,
+4. removes the 307 tail flops and the tail gate, and then every cell left
+   without loads, over and over,
+5. removes tail_valid. The one gate that still reads it (an AO32 of
+   head_valid's next state) sees a constant 1 in an AND term, so that pin
+   joins another input of the same term, which gives head_valid the
+   patch's next state. A second sweep follows.
+6. fails if any input pin is left without a driver, traces the 16 chains
+   from scan_in to scan_out and writes their lengths and polarities,
+7. reroutes every net that lost or gained a pin (incremental global route,
+   then detailed route), fills the freed sites with fill and decap, checks
+   that no cell moved, and times every mode on its own extraction.
+
+It writes the layout (``final.odb``, ``final.def``, ``final.v``,
+``final.spef``), the chain table (``chains.txt``), a report of each removed
+cell and reconnected pin (``eco_report.txt``) and the except list of the
+frozen check, which is committed as ``eco/queue/frozen_except.toml`` and
+compared with the written one by ``make queue-except``.
+
+======================================== ==========
+Change                                   Cells
+======================================== ==========
+tail flops                               307
+tail_valid                               1
+tail clock gate                          1
+clock buffers of the tail gate's subtree 21
+hold buffers on scan links               156
+head muxes, select and next-state gates  461
+and their buffers
+removed in all                           947
+pins reconnected                         500
+cells added (fill and decap only)        1,754
+cells moved                              0
+nets rerouted                            791
+======================================== ==========
+
+The 500 pins are the 307 head D pins, the head gate's enable, 191 scan
+inputs after removed flops and one input of head_valid's next-state gate.
+
+Figures
+-------
+
+The figures of release 1.1 come from its whole sign-off run, which has not
+been made yet (section Status of the README). The table holds what the ECO
+and the partial runs gave on its layout.
+
+============================== ============== ================================
+Figure                         Release 1.0    Release 1.1 (ECO'd layout)
+============================== ============== ================================
+Flops (routed netlist)         13,624         13,316
+Clock gates                    13             12
+Flops behind a gate            2,819          2,512
+Core chains 0 to 11            858 or 859     769 to 859 (integration notes)
+============================== ============== ================================
+
+Known limits
+------------
+
+- The syndrome queue's single entry holds only because the search never
+  waits for an error list. A later change that stalls the search would
+  overflow it (specification, section Syndrome (u_syndrome)).
+- Release 1.0's known limits that the change does not touch stay: the rate
+  A duty cycle, the ring's port budgets, the clock pins' minimum periods,
+  the typical-only register file views and the untraced count difference.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 9026c0a: the frozen RTL of commit 0740f92 with the
+flow of commit ddce3f9 and the project's checks and view generator as they
+stood at that commit. Run 18, the release run, built it from a clean clone of
+that commit with its own empty build folder by ``make signoff
+SIGNOFF_FLAGS=--release`` (now ``make signoff-1.0``), which ran ``signoff run
+signoff/materon_pcs.toml -j 4 --release`` and then the project's own checks.
+It ended in SIGNOFF PASS with the release bars, every figure within the
+record of run 17, and every own check passed (run record Run 18: release
+run, 1.0). The pending list was empty. The run of record is run 17 on commit
+383a35e, whose figures are in ``runs/signoff.csv``.
+
+In the same clone and on the same layout, ``make handoff handoff-cases
+load-test load-test-cases`` passed (5 min 43 s), and so did ``make
+rate-switch-test rate-switch-cases duty-cycle-cases``. The layout, the
+netlist and every view are byte for byte those of run 17. A later check of
+the release, from a clean clone of main at 5ee92d8 with ``make signoff`` at
+-j 4, also ended in SIGNOFF PASS with every own check passed (17,002 s, the
+final DEF's MD5 beginning cd4b71ab7e46, as in runs 16 to 18).
+
+The floorplan stage prints 24 STA-3294 warnings there (tools/README.rst,
+section Log excerpts): the crossing bounds of the constraints, set_max_delay
+and set_false_path -hold with -to pin lists, are dropped when the scan swap
+at the end of that stage replaces the flops. The steps of the stage after the
+swap are global_connect, the check that every supply pin is on its net,
+check_power_grid, report_design_area and write_db, and none of them reads
+timing. Every later stage reads the constraints again, so the layout is
+constrained. Reading them again within the floorplan stage waits for the next
+revision of the flow, which is locked for release 1.1.
+
+Hand-off files
+--------------
+
+``make handoff HANDOFF_LAYOUT=build/pnr/final.odb`` writes release 1.0's
+views from its routed layout. The integration notes, section Hand-off views,
+say what each holds and how it was made.
+
+=============================== ===============================================
+File                            Contents
+=============================== ===============================================
+materon_pcs.gds                 the layout, merged with the kit's cells
+materon_pcs.lef                 the LEF abstract
+materon_pcs_rate_a_SS.lib,      timing model in rate A at SS, TT and FF, with
+_TT.lib, _FF.lib                the clock pin bounds
+materon_pcs_rate_b_SS.lib,      timing model in rate B at SS, TT and FF, with
+_TT.lib, _FF.lib                the clock pin bounds
+materon_pcs.v                   the routed netlist
+materon_pcs_SS.spef, _TT.spef,  parasitics of the routed tile
+_FF.spef
+materon_pcs_rate_a.sdc,         the tile's constraints by mode
+_rate_b.sdc, _scan_shift.sdc
+=============================== ===============================================
+
+After the release, main added the scan_shift views
+(``materon_pcs_scan_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``) and their load
+test, the timed rate-switch bench and the admission check of the
+syndrome-queue unit bench, with no change to the RTL, the sign-off's
+testbench, the constraints or the flow.
+
+Known limits
+------------
+
+- Three mutants of the sign-off's set survive the top-level testbench
+  (numbers 14, 22 and 19); the sign-off's mutants check passes with them.
+  Mutants 14 and 22 change the syndrome queue's second entry, which no legal
+  input fills (finding R6, removed in release 1.1). Mutant 19 breaks the
+  clock mux interlock. It changes only the shape of the core clock's edges,
+  which nothing at the ports shows in a simulation without delays, and the
+  bench may not look inside the tile; the rate-switch bench of u_clocks
+  catches it.
+- Design review finding R6: the syndrome queue is one entry too large. Its
+  second entry (307 flops behind their own clock gate) is never filled. The
+  RTL was frozen, so the change waited for release 1.1.
+- In rate A the core clock's high phase at the mux output is 442.3 ps at SS
+  (run 18, ``make duty-cycle``), 2.1 ps under half the clk_a period, since
+  the NAND mux rises and falls unequally. The shortest phase at a core
+  register is 422.1 ps at SS, 395.7 ps with the constraints' derates. The
+  specification's 444 ps bound is met in simulation, where it is a bound on
+  switching. The views bound clk_a's high phase at 325.2 ps at SS, so the
+  chip must check by hand that the source's duty-cycle error and jitter, with
+  its own distribution, stay within the 119.2 ps that leaves (265.2 ps for
+  clk_b).
+- The ring's port budgets (375 ps in, 375 ps out) add up to 83.3 ps more
+  than the clk_fab period of 833.3 ps. They compose only through the tile's
+  own slack on those paths: the load test of the views reads 449.9 ps of
+  tile-to-tile setup slack on the ring at SS and 77.3 ps of hold at FF.
+- Each clock pin's minimum period in the views is the mode's period itself,
+  so the chip's period check passes with no slack, and a chip clock defined
+  a rounding step shorter fails it.
+- Every register file has a typical view only, derated by 10% in the
+  constraints; the three SPEF files hold the same parasitics, since the kit
+  has one set of extraction rules.
+- The synthesized cell count of the sign-off (92,592) and the by-unit count
+  of the specification (92,603) differ by 11 cells, not traced. Synthesis's
+  own report of the flat netlist gives 92,603 cells, of which 11 are the
+  register files, and 92,603 - 11 = 92,592; how the sign-off counts was not
+  read.
+- A whole sign-off run takes about four hours (14,261 s in run 18), most of
+  it in nine single-thread timing sessions of about 40 minutes (run record
+  Timing session runtime and the mode constraints).
+
+Not run for release 1.0: LVS by the flow's own target (the sign-off's lvs
+check passed) and a chip-level timing with a real clock distribution and wire
+between tiles. The sign-off reported lock, frozen, antenna, rebuilt, levels
+and faults as not applicable: the clean clone had no reference lock beside
+it, the configuration freezes nothing and lists no rebuilt view and no fault,
+no macro is a hardened block, and the kit has no antenna rules.
