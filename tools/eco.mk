@@ -58,7 +58,7 @@ queue-rtl-checks: $(QUEUE_DIR)/design.json
 
 # checks of the ECO'd layout, run in the copy on the layout's folder; -o keeps the copy's flow from remaking it
 QUEUE_LAYOUT = $(abspath $(QUEUE_PNR_DIR))
-QUEUE_LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(QUEUE_SOURCE) PNR_DIR=$(QUEUE_LAYOUT) \
+QUEUE_LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(QUEUE_SOURCE) PNR_DIR=$(QUEUE_LAYOUT) HANDOFF_LAYOUT=$(QUEUE_LAYOUT)/final.odb \
   NETLIST=$(abspath $(QUEUE_NETLIST)) $(foreach file,odb def v gds,-o $(QUEUE_LAYOUT)/final.$(file))
 
 queue-layout-checks: $(QUEUE_DIR)/design.json $(QUEUE_PNR_DIR)/final.gds $(QUEUE_PNR_DIR)/chains.txt
@@ -66,7 +66,7 @@ queue-layout-checks: $(QUEUE_DIR)/design.json $(QUEUE_PNR_DIR)/final.gds $(QUEUE
 	  SCAN_SHIFT_NETLIST=$(QUEUE_LAYOUT)/final.v SCAN_SHIFT_CHAINS=$(QUEUE_LAYOUT)/chains.txt \
 	  SLVT_LAYOUT=$(QUEUE_LAYOUT)/final.def UTILIZATION_START=$(abspath $(PNR_DIR)/floorplan.def) \
 	  UTILIZATION_STAGES="$(abspath $(PNR_DIR)/place.def) $(QUEUE_LAYOUT)/final.def"
-	$(QUEUE_LAYOUT_MAKE) rate-switch-test rate-switch-cases rate-switch-timed-cases
+	$(QUEUE_LAYOUT_MAKE) rate-switch-test rate-switch-cases rate-switch-timed-cases duty-cycle-cases
 
 queue-checks: queue-rtl-checks queue-layout-checks
 
