@@ -46,10 +46,11 @@ $(PNR_DIR)/final.gds: $(GDS_INPUTS)
 picture: $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 
 # the small pictures of the README and the run records, made by scripts/layout_picture.tcl
-readme-picture: $(PNR_DIR)/place.def $(PNR_DIR)/final.def scripts/layout_picture.tcl
+# the routed picture is release 1.1's layout, after the ECO
+readme-picture: $(PNR_DIR)/place.def $(QUEUE_PNR_DIR)/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/place.def IMAGE=runs/place.png IMAGE_WIDTH=600 DENSITY=1 FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=runs/layout.png IMAGE_WIDTH=700 FLOW_HOME=$(FLOW_HOME) \
+	QT_QPA_PLATFORM=offscreen DEF=$(QUEUE_PNR_DIR)/final.def IMAGE=runs/layout.png IMAGE_WIDTH=700 FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit scripts/layout_picture.tcl >> $(PNR_DIR)/readme_picture.log 2>&1
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl

@@ -16,6 +16,17 @@ measured on a routed layout of the run 11 flow, and the command that made
 each of them is named with it, so that the same command on a later layout
 replaces them.
 
+Release 1.1 is release 1.0's layout after the syndrome-queue ECO, which
+removed 947 cells inside the core and moved none. On its layout (run 19) the
+views, their port check and load test, the clock check, the scan checks and
+the rate-switch test were run again. Their figures equal run 18's but for
+the scan chains (section Scan), the core tree's sinks and skew (10,008 core
+sinks, 255.5 to 269.8 ps, skew 14.3 ps at SS in rate A, against 10,316
+sinks and 11.8 ps) and the final utilization (50.79% against 51.29%). The
+load test read the same tile-to-tile slacks within 0.1 ps, and the timed
+rate-switch bench and the duty cycle gave the same phases as on run 18's
+layout.
+
 Placement in the chip
 =====================
 
@@ -347,7 +358,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed layout. ``HANDOFF_LAYOUT``
-names the layout (default ``build/pnr/final.odb``) and ``HANDOFF_DIR`` the
+names the layout (default ``build/queue/pnr/final.odb``, release 1.1's; release
+1.0's is ``build/pnr/final.odb``) and ``HANDOFF_DIR`` the
 folder (default ``build/handoff``). The GDS and the netlist are copied from
 the folder of that layout. Every timed view is written in a session that has
 one corner's libraries loaded, because with several corners loaded the fast

@@ -76,18 +76,44 @@ inputs after removed flops and one input of head_valid's next-state gate.
 Figures
 -------
 
-The figures of release 1.1 come from its whole sign-off run, which has not
-been made yet (section Status of the README). The table holds what the ECO
-and the partial runs gave on its layout.
+Release 1.1 has no whole sign-off run yet. Run 19 judged the ECO'd layout
+with the configuration's checks run in groups, each with ``--only`` and its
+own output folder, and with the project's own checks (run record Run 19:
+the syndrome-queue ECO, judged in parts).
 
 ============================== ============== ================================
-Figure                         Release 1.0    Release 1.1 (ECO'd layout)
+Figure                         Release 1.0    Release 1.1, run 19
 ============================== ============== ================================
 Flops (routed netlist)         13,624         13,316
-Clock gates                    13             12
-Flops behind a gate            2,819          2,512
+Clock gates, flops behind them 13, 2,819      12, 2,512
+Cells, synthesized             92,592         91,308
+Setup rate_a, rate_b, SS       +57.8, +120.6  +57.9, +120.0 ps
+Hold, FF                       +7.0 ps        +7.0 ps
+Power, workload                140.66 mW      140.5 mW
+Static IR drop, worst rail     1.81%          1.81%
+Core clock skew, SS            11.8 ps        14.3 ps
 Core chains 0 to 11            858 or 859     769 to 859 (integration notes)
 ============================== ============== ================================
+
+Open items
+----------
+
+- The sign-off's equiv check does not decide every register of the ECO'd
+  netlist against the synthesis of the patched copy. Synthesis maps the XOR
+  trees of the syndrome, solver and search logic of the patched RTL
+  differently from release 1.0's synthesis, whose gates the ECO keeps. At
+  patience 3, 656 registers were undecided; at patience 12, 46 (42 of
+  ``u_chien.eval_numerator``, 4 of ``u_syndrome.accumulator``). The rtl
+  check, which compares the same netlist with the patched RTL, passed, and
+  no undecided register lies in the logic that the ECO changed. The item
+  stands in ``signoff/pending`` with its figure.
+- The project's own equivalence check of the ECO'd netlist (``make
+  queue-equivalence``) ends without an answer (INCONCLUSIVE), with the hints
+  of either synthesis, while it proves release 1.0's routed netlist in under
+  a minute.
+- The whole sign-off run of the ECO configuration from a clean clone, with
+  ``--record --release``, has not been made.
+- CI took 24 min 31 s on a loaded machine, over its 20-minute aim.
 
 Known limits
 ------------

@@ -6,28 +6,29 @@ Each row is one run of the flow on the whole tile. Slack is at SS with 5%
 OCV and the specification's uncertainty, with ideal clocks until a clock tree
 exists. Area is the standard-cell area of the stage.
 
-=== ===================== ========== ========== ========== ========== ======== ===== ============
-Run Stage reached         WNS rate_a TNS rate_a WNS rate_b Hold       Overflow DRC   Area (um2)
-=== ===================== ========== ========== ========== ========== ======== ===== ============
-1   synthesis             -706 ps    n/a        +487 ps    n/a        n/a      n/a   12,489
-2   placement             +6.0 ps    0          +108.2 ps  -6.7 ps    not run  n/a   14,083
-3   synthesis             +3.9 ps    0          +487 ps    n/a        n/a      n/a   n/a
-4   placement             +50.0 ps   0          +50.0 ps   -6.7 ps    not run  n/a   14,241
-5   placement             +38.2 ps   0          +38.2 ps   -6.7 ps    not run  n/a   14,253
-6   placement             +78.8 ps   0          +78.8 ps   -6.7 ps    not run  n/a   14,599
-7   whole sign-off        +46.4 ps   0          +88.9 ps   -36.7 ps   none     0     15,479
-8   routed, own checks    +64.2 ps   0          not run    +8.8 ps    none     0     n/a
-9   routed, ir alone      +54.3 ps   0          not run    +7.2 ps    none     0     n/a
-10  whole sign-off        +48.5 ps   0          +58.8 ps   +3.3 ps    none     0     n/a
-11  routed, estimate      +21.3 ps   0          not run    +7.4 ps    none     0     n/a
-12  routed, extracted     -193.4 ps  n/a        -193.4 ps  -384.1 ps  none     0     n/a
-13  routed, extracted     +32.0 ps   0          +113.0 ps  +9.5 ps    none     0     n/a
-14  clock tree            -44.4 ps   n/a        not run    +5.2 ps    n/a      n/a   n/a
-15  routed, ECO           +46.3 ps   0          +115.4 ps  +5.7 ps    none     0     n/a
-16  whole sign-off        +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
-17  run of record         +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
-18  release run           +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
-=== ===================== ========== ========== ========== ========== ======== ===== ============
+=== ====================== ========== ========== ========== ========== ======== ===== ============
+Run Stage reached          WNS rate_a TNS rate_a WNS rate_b Hold       Overflow DRC   Area (um2)
+=== ====================== ========== ========== ========== ========== ======== ===== ============
+1   synthesis              -706 ps    n/a        +487 ps    n/a        n/a      n/a   12,489
+2   placement              +6.0 ps    0          +108.2 ps  -6.7 ps    not run  n/a   14,083
+3   synthesis              +3.9 ps    0          +487 ps    n/a        n/a      n/a   n/a
+4   placement              +50.0 ps   0          +50.0 ps   -6.7 ps    not run  n/a   14,241
+5   placement              +38.2 ps   0          +38.2 ps   -6.7 ps    not run  n/a   14,253
+6   placement              +78.8 ps   0          +78.8 ps   -6.7 ps    not run  n/a   14,599
+7   whole sign-off         +46.4 ps   0          +88.9 ps   -36.7 ps   none     0     15,479
+8   routed, own checks     +64.2 ps   0          not run    +8.8 ps    none     0     n/a
+9   routed, ir alone       +54.3 ps   0          not run    +7.2 ps    none     0     n/a
+10  whole sign-off         +48.5 ps   0          +58.8 ps   +3.3 ps    none     0     n/a
+11  routed, estimate       +21.3 ps   0          not run    +7.4 ps    none     0     n/a
+12  routed, extracted      -193.4 ps  n/a        -193.4 ps  -384.1 ps  none     0     n/a
+13  routed, extracted      +32.0 ps   0          +113.0 ps  +9.5 ps    none     0     n/a
+14  clock tree             -44.4 ps   n/a        not run    +5.2 ps    n/a      n/a   n/a
+15  routed, ECO            +46.3 ps   0          +115.4 ps  +5.7 ps    none     0     n/a
+16  whole sign-off         +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
+17  run of record          +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
+18  release run            +57.8 ps   0          +120.6 ps  +7.0 ps    none     0     15,386
+19  ECO, sign-off in parts +57.9 ps   0          +120.0 ps  +7.0 ps    none     0     15,208
+=== ====================== ========== ========== ========== ========== ======== ===== ============
 
 Runs 9 and 11 give the global-route estimate of the flow, run 10 the sign-off's
 extracted figures. Runs 12, 13 and 15 give the flow's own extraction of the
@@ -51,3 +52,4 @@ Records
 - 012_timing_runtime.rst (where a timing session of the run 16 layout spends its time)
 - 013_release.rst (run 18, the release run of release 1.0)
 - 014_timed_rate_switch.rst (the timed rate-switch bench on the layout of run 18)
+- 015_queue_eco.rst (run 19, the syndrome-queue ECO of release 1.1, judged in parts)
