@@ -103,7 +103,8 @@ Open items
   trees of the syndrome, solver and search logic of the patched RTL
   differently from release 1.0's synthesis, whose gates the ECO keeps. At
   patience 3, 656 registers were undecided; at patience 12, 46 (42 of
-  ``u_chien.eval_numerator``, 4 of ``u_syndrome.accumulator``). The rtl
+  ``u_chien.eval_numerator``, 4 of ``u_syndrome.accumulator``), and at
+  patience 48 the same 46. The rtl
   check, which compares the same netlist with the patched RTL, passed, and
   no undecided register lies in the logic that the ECO changed. The item
   stands in ``signoff/pending`` with its figure.
@@ -121,6 +122,13 @@ Known limits
 - The syndrome queue's single entry holds only because the search never
   waits for an error list. A later change that stalls the search would
   overflow it (specification, section Syndrome (u_syndrome)).
+- Two mutants of the sign-off's draw survive the top-level testbench in run
+  19 (the mutants check passes with them). Mutant 15 holds the admission
+  count's low bit (``u_syndrome.reserved[0]``) at 0; the patched unit bench
+  catches it at cycle 189 (case ``syndrome_queue_reserved_low_bit``).
+  Mutant 19 breaks the clock mux interlock, as in release 1.0, and only the
+  rate-switch bench of u_clocks catches it. Mutants 14 and 22 of release
+  1.0 lay in the removed tail.
 - Release 1.0's known limits that the change does not touch stay: the rate
   A duty cycle, the ring's port budgets, the clock pins' minimum periods,
   the typical-only register file views and the untraced count difference.

@@ -16,7 +16,10 @@ The ECO
 The script removed the 307 tail flops, tail_valid and the tail gate, and the
 sweep then took 638 cells that were left without loads. It changed 500 pins
 and moved no cell. A second run of the script on the same database wrote the
-same final DEF (MD5 cf5022fbb5cb), so the ECO repeats exactly.
+same final DEF (MD5 cf5022fbb5cb), so the ECO repeats exactly. From a clean
+clone of commit b4b48be with its own empty build folder, ``make queue-synth
+queue-gds queue-except`` rebuilt release 1.0 to its final DEF (MD5
+cd4b71ab7e46) and the ECO to the same DEF in 9 min 33 s.
 
 ::
 
@@ -96,8 +99,9 @@ and 151 (23 XOR2, 21 XNOR2) in the other. With patience 3 the check left 656
 of 13,316 registers undecided (306 accumulator and 174 head flops of
 u_syndrome, 164 of u_chien, 12 of u_kes), in 2,012 s. With patience 12 it
 left 46 (42 ``u_chien.eval_numerator``, 4 ``u_syndrome.accumulator``), in
-3,017 s. A run at patience 48 was started and had not ended when this
-record was written. The item stands in ``signoff/pending``. None of the
+3,017 s. At patience 48 the same 46 were left, in 3,246 s, so a longer time
+limit does not decide them, and the configuration keeps patience 12. The
+item stands in ``signoff/pending``. None of the
 undecided registers lies in the logic that the ECO changed, and the rtl check,
 which compares the same netlist with the patched RTL, passed.
 

@@ -1,7 +1,7 @@
 include = ["signoff/materon_pcs.limits.toml", "eco/queue/frozen_except.toml"]
 name = "materon_pcs_queue_eco"
 design = "build/queue/design.json"
-patience = 48
+patience = 12
 
 # the patched copy's synthesis is the reference; the layout is release 1.0's after the ECO
 [files]
