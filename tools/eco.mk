@@ -7,7 +7,7 @@ QUEUE_PNR_DIR = $(QUEUE_DIR)/pnr
 QUEUE_PATCH = eco/queue/queue.patch
 QUEUE_COPIED = $(shell git ls-files -- Makefile design.json doc/specification.rst flow model rtl scripts tb tests tools 2>/dev/null)
 
-.PHONY: queue-source queue-synth queue-equivalence queue-eco queue-except queue-gds queue-rtl-checks queue-layout-checks queue-checks
+.PHONY: queue-source queue-synth queue-equivalence queue-eco queue-except queue-gds queue-rtl-checks queue-ci-checks queue-layout-checks queue-checks
 
 # the copy is made anew when the patch or a copied file changes
 $(QUEUE_DIR)/source.sha256: content-stamps
@@ -67,6 +67,10 @@ queue-layout-checks: $(QUEUE_DIR)/design.json $(QUEUE_PNR_DIR)/final.gds $(QUEUE
 	  SLVT_LAYOUT=$(QUEUE_LAYOUT)/final.def UTILIZATION_START=$(abspath $(PNR_DIR)/floorplan.def) \
 	  UTILIZATION_STAGES="$(abspath $(PNR_DIR)/place.def) $(QUEUE_LAYOUT)/final.def"
 	$(QUEUE_LAYOUT_MAKE) rate-switch-test rate-switch-cases rate-switch-timed-cases duty-cycle-cases
+
+# the part of those that CI runs: the benches that hold the changed unit, their cases and the reset check
+queue-ci-checks: $(QUEUE_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(QUEUE_SOURCE) decoder-tests unit-test-cases reset-xcheck
 
 queue-checks: queue-rtl-checks queue-layout-checks
 

@@ -22,7 +22,12 @@ define sim_run
 	@echo "$(1): passed"
 endef
 
-.PHONY: unit-tests unit-test-cases rate-switch reset-xcheck own-checks
+.PHONY: unit-tests unit-test-cases rate-switch reset-xcheck own-checks decoder-tests
+
+# the benches that hold the syndrome unit, for a change of that unit alone
+decoder-tests:
+	$(call sim_run,decoder,-f tb/unit/pcs_decoder_unit.f --top pcs_decoder_unit_tb,BENCH PASS)
+	$(call sim_run,syndrome_queue,$(SYNDROME_QUEUE_FILES) --top pcs_syndrome_queue_tb,BENCH PASS)
 
 unit-tests:
 	$(call sim_run,decoder,-f tb/unit/pcs_decoder_unit.f --top pcs_decoder_unit_tb,BENCH PASS)
