@@ -110,7 +110,7 @@ clock-gates-cases:
 equivalence-place: place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_DIR)/place.v EQUIVALENCE_DIR=build/equivalence/place
 
-ci: test queue-test queue-rtl-checks own-checks clock-gates clock-gates-cases place scan-enables scan-enables-cases $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivalence-place early check-floorplan check-floorplan-cases
+ci: test queue-test queue-ci-checks own-checks clock-gates clock-gates-cases place scan-enables scan-enables-cases $(PNR_DIR)/floorplan.png $(PNR_DIR)/place.png equivalence-place early check-floorplan check-floorplan-cases
 
 # release 1.1's register targets, counted on the ECO'd netlist; the count fails on release 1.0's netlist
 QUEUE_COUNTS = 12 clock gates, 2512 of 13316 flops behind them
