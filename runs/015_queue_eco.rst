@@ -69,8 +69,8 @@ equiv                          ERROR  undecided registers, see below
 slack, electrical              PASS   60 of 60 and 19 of 19
 ============================== ====== ======================================
 
-The frozen check first failed with the issue's keep list (ports, pins,
-pin_order, outline, placement, clock_tree): the 500 names of reconnected
+The frozen check first failed with keep set to ports, pins, pin_order,
+outline, placement and clock_tree: the 500 names of reconnected
 cells "match no change", since those keeps see only the removed cells. With
 netlist kept as well, every removed and every reconnected cell is a change
 that the list names, and the check passed: 1,377 netlist changes, 947
