@@ -114,7 +114,6 @@ Open items
   a minute.
 - The whole sign-off run of the ECO configuration from a clean clone, with
   ``--record --release``, has not been made.
-- CI took 24 min 31 s on a loaded machine, over its 20-minute aim.
 
 Known limits
 ------------

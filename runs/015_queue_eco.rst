@@ -160,6 +160,11 @@ Core clock skew, SS              11.8 ps        14.3 ps
 Utilization, final               51.29%         50.79%
 ================================ ============== ==============
 
+CI (``.ci/run`` from a clean clone with an empty HOME) passed on commit
+850333f in 24 min 31 s beside the sign-off runs, and, at three jobs in place
+of two, on the final commit of this change in 17 min 42 s on a quiet machine
+(23 min 21 s at two jobs).
+
 Not checked in run 19: the sign-off's corners, parasitics, clocks, sdc,
 constrained, exceptions, rebuilt, levels, faults and record checks, which
 the whole run makes.
