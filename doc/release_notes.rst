@@ -104,7 +104,11 @@ Open items
   differently from release 1.0's synthesis, whose gates the ECO keeps. At
   patience 3, 656 registers were undecided; at patience 12, 46 (42 of
   ``u_chien.eval_numerator``, 4 of ``u_syndrome.accumulator``), and at
-  patience 48 the same 46. The rtl
+  patience 48 the same 46. Synthesis misses the 833 ps estimate of its
+  clock in both releases and then aims at the period in reach, so its
+  netlist shifts with any small change: the patched copy's worst path moved
+  from u_chien (-79.6 ps) to u_transcode (-177.2 ps), and its XOR trees were
+  mapped anew. The rtl
   check, which compares the same netlist with the patched RTL, passed, and
   no undecided register lies in the logic that the ECO changed. The item
   stands in ``signoff/pending`` with its figure.
