@@ -19,7 +19,7 @@ include tools/eco.mk
 HANDOFF_LAYOUT ?= $(QUEUE_PNR_DIR)/final.odb
 include tools/clocks.mk tools/handoff.mk
 
-.PHONY: floorplan place cts route final gds picture readme-picture test queue-test queue-counts queue-counts-cases early equivalence-place check-floorplan check-floorplan-cases clock-gates clock-gates-cases ci signoff signoff-1.0
+.PHONY: floorplan place cts route final gds picture readme-picture test queue-test queue-counts queue-counts-cases queue-cone-proof queue-cone-points queue-cone-proof-cases early equivalence-place check-floorplan check-floorplan-cases clock-gates clock-gates-cases ci signoff signoff-1.0
 
 floorplan: $(PNR_DIR)/floorplan.odb
 
@@ -128,6 +128,53 @@ queue-counts-cases: $(PNR_DIR)/final.v
 	@grep -q "counts: FAIL, 13 clock gates, 2819 of 13624" $(QUEUE_DIR)/counts_case.log
 	@echo "queue_counts_release_netlist: caught, $$(grep 'counts: FAIL' $(QUEUE_DIR)/counts_case.log)"
 
+# the registers whose next state the sign-off's equivalence check leaves undecided, proved on the ECO'd netlist
+# against the patched copy's synthesis by their algebraic normal forms over GF(2), registers and ports paired by name
+CONE_REGISTERS ?= eco/queue/undecided_registers.txt
+CONE_POINTS ?= build/signoff/materon_pcs_queue_eco/equiv/points.txt
+CONE_DIR = $(QUEUE_DIR)/cone
+CONE_LIBERTY = $(foreach vt,L R SL,$(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+CONE_PROOF = python3 scripts/cone_proof.py --liberty $(CONE_LIBERTY) --registers $(CONE_REGISTERS) --constant scan_en=0 \
+  --golden $(QUEUE_NETLIST)
+CONE_REGISTER = u_chien.eval_numerator[10][4]
+
+queue-cone-proof: $(QUEUE_NETLIST) $(QUEUE_PNR_DIR)/final.v scripts/cone_proof.py
+	@mkdir -p $(CONE_DIR)
+	@$(CONE_PROOF) --revised $(QUEUE_PNR_DIR)/final.v > $(CONE_DIR)/proof.log || { grep -v ': proved' $(CONE_DIR)/proof.log; exit 1; }
+	@tail -n 1 $(CONE_DIR)/proof.log
+
+# the list is the sign-off's: every point that its equivalence check left open, and nothing else
+queue-cone-points: $(CONE_REGISTERS)
+	@mkdir -p $(CONE_DIR)
+	@test -s $(CONE_POINTS) || { echo "cone points: FAIL, $(CONE_POINTS) is missing or empty (the sign-off has not run, or its equivalence check left nothing open)"; exit 1; }
+	@if grep -v '^undecided registers ' $(CONE_POINTS) > $(CONE_DIR)/other_points.txt; then \
+	  echo "cone points: FAIL, $(CONE_POINTS) lists other points:"; head -n 5 $(CONE_DIR)/other_points.txt; exit 1; fi
+	@sed 's/^undecided registers //' $(CONE_POINTS) | sort > $(CONE_DIR)/points.txt
+	@grep -v '^#' $(CONE_REGISTERS) | sed '/^$$/d' | sort > $(CONE_DIR)/listed.txt
+	@cmp -s $(CONE_DIR)/points.txt $(CONE_DIR)/listed.txt || { diff $(CONE_DIR)/points.txt $(CONE_DIR)/listed.txt | head -n 5 || true; \
+	  echo "cone points: FAIL, $(CONE_REGISTERS) is not the list of undecided registers in $(CONE_POINTS)"; exit 1; }
+	@echo "cone points: $(CONE_REGISTERS) names the $$(wc -l < $(CONE_DIR)/listed.txt) registers that $(CONE_POINTS) leaves undecided"
+
+# each spoiled input fails: a complemented XOR cell, two exchanged D nets, and a list one register short
+queue-cone-proof-cases: $(QUEUE_NETLIST) $(QUEUE_PNR_DIR)/final.v scripts/cone_proof.py scripts/spoil_netlist.py
+	@mkdir -p $(CONE_DIR)
+	@python3 scripts/spoil_netlist.py $(QUEUE_PNR_DIR)/final.v $(CONE_DIR)/complemented_xor.v --complement-xor '$(CONE_REGISTER)'
+	@if $(CONE_PROOF) --revised $(CONE_DIR)/complemented_xor.v > $(CONE_DIR)/complemented_xor.log; then \
+	  echo "cone_proof_complemented_xor: the proof passed a spoiled netlist"; exit 1; fi
+	@grep -qF 'register $(CONE_REGISTER): FAIL, next_state differs' $(CONE_DIR)/complemented_xor.log
+	@echo "cone_proof_complemented_xor: caught, $$(grep -c '^register .*: FAIL' $(CONE_DIR)/complemented_xor.log) register failed, $$(tail -n 1 $(CONE_DIR)/complemented_xor.log)"
+	@python3 scripts/spoil_netlist.py $(QUEUE_PNR_DIR)/final.v $(CONE_DIR)/exchanged_d.v --swap-d '$(CONE_REGISTER)' 'u_syndrome.accumulator[0][56]'
+	@if $(CONE_PROOF) --revised $(CONE_DIR)/exchanged_d.v > $(CONE_DIR)/exchanged_d.log; then \
+	  echo "cone_proof_exchanged_d: the proof passed a spoiled netlist"; exit 1; fi
+	@grep -qF 'register u_syndrome.accumulator[0][56]: FAIL, next_state differs' $(CONE_DIR)/exchanged_d.log
+	@echo "cone_proof_exchanged_d: caught, $$(tail -n 1 $(CONE_DIR)/exchanged_d.log)"
+	@grep -v -F '$(CONE_REGISTER)' $(CONE_REGISTERS) > $(CONE_DIR)/short_list.txt
+	@if $(MAKE) --no-print-directory queue-cone-points CONE_REGISTERS=$(CONE_DIR)/short_list.txt > $(CONE_DIR)/short_list.log 2>&1; then \
+	  echo "cone_points_short_list: the comparison passed a list one register short"; exit 1; fi
+	@grep -q 'cone points: FAIL, .* is not the list of undecided registers' $(CONE_DIR)/short_list.log
+	@echo "cone_points_short_list: caught, $$(grep 'cone points: FAIL' $(CONE_DIR)/short_list.log)"
+
 # the whole sign-off run of release 1.1 on the ECO'd layout, then the project's own checks of what it does not
 # measure, on the patched sources and the ECO'd layout, and release 1.1's views with their load test
 SIGNOFF_CORES ?= 4
@@ -138,7 +185,7 @@ signoff: queue-synth $(QUEUE_PNR_DIR)/final.def $(QUEUE_PNR_DIR)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN|PASS|N/A|SIGNOFF) ' build/signoff.log || status=1; \
-	$(MAKE) -k queue-checks queue-counts queue-counts-cases queue-except handoff handoff-cases load-test load-test-cases || status=1; \
+	$(MAKE) -k queue-checks queue-counts queue-counts-cases queue-except queue-cone-points queue-cone-proof queue-cone-proof-cases handoff handoff-cases load-test load-test-cases || status=1; \
 	exit $$status
 
 # release 1.0 as signed off: its own configuration on the flow's routed layout, and its own checks
