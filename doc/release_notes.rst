@@ -73,51 +73,142 @@ nets rerouted                            791
 The 500 pins are the 307 head D pins, the head gate's enable, 191 scan
 inputs after removed flops and one input of head_valid's next-state gate.
 
-Figures
--------
+Run and figures
+---------------
 
-Release 1.1 has no whole sign-off run yet. Run 19 judged the ECO'd layout
-with the configuration's checks run in groups, each with ``--only`` and its
-own output folder, and with the project's own checks (run record Run 19:
-the syndrome-queue ECO, judged in parts).
+Release 1.1 is built from commit d1ade59 (the layout, the ECO and the
+sign-off configuration are those of commit b6b0b6d, and the later commits up
+to it add only the own proof of the undecided equivalence points). Run 20
+made it from a clean clone with its own build folder: ``make -j 4 signoff
+SIGNOFF_FLAGS=--record``, which ran ``signoff run
+signoff/materon_pcs_queue_eco.toml -j 4 --record`` and then the own checks
+(run record Run 20: the whole run of release 1.1). The sign-off refused
+``--record`` and ``--release`` in one run. Run 20 ended in
+SIGNOFF OPEN: 27 checks passed, equiv stays open on its pending row (section
+Equivalence), and every own check passed. Release 1.1 is therefore not
+signed off.
 
 ============================== ============== ================================
-Figure                         Release 1.0    Release 1.1, run 19
+Figure                         Release 1.0    Release 1.1, run 20
 ============================== ============== ================================
 Flops (routed netlist)         13,624         13,316
 Clock gates, flops behind them 13, 2,819      12, 2,512
 Cells, synthesized             92,592         91,308
-Setup rate_a, rate_b, SS       +57.8, +120.6  +57.9, +120.0 ps
-Hold, FF                       +7.0 ps        +7.0 ps
-Power, workload                140.66 mW      140.5 mW
+Setup rate_a, rate_b, SS       +57.8, +120.6  +57.85, +120.0 ps
+Hold, FF                       +7.0 ps        +6.97 ps
+Power, workload                140.66 mW      140.50 mW
 Static IR drop, worst rail     1.81%          1.81%
 Core clock skew, SS            11.8 ps        14.3 ps
 Core chains 0 to 11            858 or 859     769 to 859 (integration notes)
 ============================== ============== ================================
 
+Run 19 judged the same layout before, in groups with ``--only``, with the
+same figures (run record Run 19: the syndrome-queue ECO, judged in parts).
+
+Equivalence
+-----------
+
+The sign-off's equiv check compares the ECO'd netlist with the synthesis of
+the patched copy, register by register. It leaves 46 of 13,316 registers
+undecided (42 of ``u_chien.eval_numerator``, 4 of
+``u_syndrome.accumulator``): 656 at patience 3, 46 at patience 12 and the
+same 46 at patience 48 (run 19), and the same 46 again in run 20. Synthesis misses the 833 ps estimate of its
+clock in both releases and then aims at the period in reach, so its netlist
+shifts with any small change: the patched copy's worst path moved from
+u_chien (-79.6 ps) to u_transcode (-177.2 ps), and its XOR trees were mapped
+anew. The ECO keeps release 1.0's gates. None of the 46 lies in the logic
+that the ECO changed.
+
+The next state of each of the 46 is linear over GF(2) in the search or
+syndrome registers, with the enable and start terms as products: the XOR of
+up to 69 register bits, which a solver that works clause by clause finds hard
+to prove equal when the two trees pair the bits differently. The check's
+proof does not decide them at any patience tried, so the item stands in
+``signoff/pending`` as a limit of the command ('tool:'), and an own check
+stands in for these 46 registers alone:
+
+- ``make queue-cone-proof`` (``scripts/cone_proof.py``) reads both netlists
+  and the kit's Liberty, pairs registers and ports by name, holds scan_en at
+  0, and writes the next state of each listed register as its algebraic
+  normal form, the XOR of products of registers and ports, which is unique
+  for each function. Equal forms prove equal next states. It proved all 46
+  (each form is of degree 2 or 5, of 43 to 137 terms) in about 30 s, in run 20
+  as before it.
+- ``make queue-cone-points`` checks that ``eco/queue/undecided_registers.txt``
+  names exactly the registers that the run's equiv check left undecided, so
+  that a later run that leaves others open fails it.
+- ``make queue-cone-proof-cases``: a copy of the ECO'd netlist with one XOR
+  cell of ``u_chien.eval_numerator[10][4]``'s cone complemented, one with the
+  D nets of two listed registers exchanged, and a list one register short
+  each fail.
+
+The own proof covers the next state of the 46 registers only; the sign-off's
+check proved all else (ports, outputs, clocks, resets, macros and the other
+13,270 registers). Its pairing by name is the weaker part: it relies on the
+leaves of each cone keeping their names in both netlists. 13,284 of the
+13,316 registers have the same name in both; the other 32 belong to the clock
+unit, which synthesis keeps as a module and the layout flattens, so that they
+differ by the unit's prefix, and none of them is a leaf of the 46 cones (a
+leaf without a partner would make the forms differ). A probe of the same proof on all 720 registers of
+the two arrays, 674 of which the sign-off proved, passed as well.
+
+The project's own equivalence check with the equivalence checker (``make
+queue-equivalence``) ends without an answer (INCONCLUSIVE) with the hints of
+either synthesis, while it proves release 1.0's routed netlist in under a
+minute; it stays a listed miss.
+
 Open items
 ----------
 
-- The sign-off's equiv check does not decide every register of the ECO'd
-  netlist against the synthesis of the patched copy. Synthesis maps the XOR
-  trees of the syndrome, solver and search logic of the patched RTL
-  differently from release 1.0's synthesis, whose gates the ECO keeps. At
-  patience 3, 656 registers were undecided; at patience 12, 46 (42 of
-  ``u_chien.eval_numerator``, 4 of ``u_syndrome.accumulator``), and at
-  patience 48 the same 46. Synthesis misses the 833 ps estimate of its
-  clock in both releases and then aims at the period in reach, so its
-  netlist shifts with any small change: the patched copy's worst path moved
-  from u_chien (-79.6 ps) to u_transcode (-177.2 ps), and its XOR trees were
-  mapped anew. The rtl
-  check, which compares the same netlist with the patched RTL, passed, and
-  no undecided register lies in the logic that the ECO changed. The item
-  stands in ``signoff/pending`` with its figure.
+- equiv: the sign-off's check leaves the next states of 46 of 13,316
+  registers undecided (section Equivalence above). The row in
+  ``signoff/pending`` names it a limit of the command ('tool:'), and the own
+  cone proof stands in for the 46. Under ``--release`` an open item fails,
+  so release 1.1 cannot end in SIGNOFF PASS with the release bars while the
+  command leaves them undecided.
+- The ``--release`` run after run 20 has not been made; it takes as long as
+  run 20, and ends in SIGNOFF FAIL on the open equiv item while that row
+  stands.
 - The project's own equivalence check of the ECO'd netlist (``make
   queue-equivalence``) ends without an answer (INCONCLUSIVE), with the hints
-  of either synthesis, while it proves release 1.0's routed netlist in under
-  a minute.
-- The whole sign-off run of the ECO configuration from a clean clone, with
-  ``--record --release``, has not been made.
+  of either synthesis; a listed miss.
+- Run 19's views were partly stale: its checks were run with ``-o`` on the
+  ECO's layout files, so make did not redo the views' netlist and GDS, and
+  the folder held release 1.0's ``materon_pcs.v`` and ``materon_pcs.gds``
+  beside release 1.1's LEF, Liberty and parasitics. The port check passed
+  there because both releases have the same ports. Run 20 wrote every view
+  from the ECO'd layout in an empty build folder (Hand-off files below).
+
+Hand-off files
+--------------
+
+``make handoff`` writes release 1.1's views from the ECO'd layout
+(``build/queue/pnr/final.odb``). Run 20 wrote them in its build folder; the
+MD5 of each begins as shown. The LEF, Liberty, parasitics and constraints
+equal those that run 19 wrote from the same layout.
+
+================================= ============ =============================
+File                              MD5          Contents
+================================= ============ =============================
+materon_pcs.gds                   03f8fc72567e the ECO'd layout, merged
+materon_pcs.lef                   7e6bd4aacb23 the LEF abstract
+materon_pcs.v                     d02d2174b1f5 the ECO'd netlist
+materon_pcs_SS.spef               596122a23c63 parasitics
+materon_pcs_TT.spef               81f79d68b4a8 parasitics
+materon_pcs_FF.spef               93e9308856e9 parasitics
+materon_pcs_rate_a_SS.lib         941b2eb8c630 timing model, rate A
+materon_pcs_rate_a_TT.lib         18537dddacd0 timing model, rate A
+materon_pcs_rate_a_FF.lib         1df5395ede89 timing model, rate A
+materon_pcs_rate_b_SS.lib         2d87d5dadf9f timing model, rate B
+materon_pcs_rate_b_TT.lib         cdbb9436dd79 timing model, rate B
+materon_pcs_rate_b_FF.lib         993e559b972e timing model, rate B
+materon_pcs_scan_shift_SS.lib     821961599c7e timing model, scan shift
+materon_pcs_scan_shift_TT.lib     89920438fb9c timing model, scan shift
+materon_pcs_scan_shift_FF.lib     a06b64409d4b timing model, scan shift
+materon_pcs_rate_a.sdc            ac2a8beacb9b constraints by mode
+materon_pcs_rate_b.sdc            a2f685460de7 constraints by mode
+materon_pcs_scan_shift.sdc        4eef07857991 constraints by mode
+================================= ============ =============================
 
 Known limits
 ------------
@@ -125,8 +216,8 @@ Known limits
 - The syndrome queue's single entry holds only because the search never
   waits for an error list. A later change that stalls the search would
   overflow it (specification, section Syndrome (u_syndrome)).
-- Two mutants of the sign-off's draw survive the top-level testbench in run
-  19 (the mutants check passes with them). Mutant 15 holds the admission
+- Two mutants of the sign-off's draw survive the top-level testbench in runs
+  19 and 20 (the mutants check passes with them). Mutant 15 holds the admission
   count's low bit (``u_syndrome.reserved[0]``) at 0; the patched unit bench
   catches it at cycle 189 (case ``syndrome_queue_reserved_low_bit``).
   Mutant 19 breaks the clock mux interlock, as in release 1.0, and only the
