@@ -126,7 +126,8 @@ Every ring word leaves the tile exactly four clk_fab cycles after it
 entered, with its sop and valid bits. A request whose hop count is not zero
 leaves with the hop count one lower. A request whose hop count is zero is
 addressed to this tile. The tile executes it and it leaves with operation 2 or
-3 and hop count 0. Packets with operation 2 or 3 pass unchanged.
+3, hop count 0 and its register address. Packets with operation 2 or 3 pass
+unchanged.
 
 A valid word with sop starts a packet, and the valid words without sop in
 the next two cycles are its data words. A write is executed when its word 2
@@ -138,7 +139,8 @@ a packet leaves unchanged.
 
 While rst_fab_n is asserted, and for the cycles of its synchronizer after
 release, the node drives ring_out_valid, ring_out_sop and ring_out_data low
-and ignores the ring input.
+and ignores the ring input. Each port takes transfers from the third edge of
+its clock after the release of the reset behind it.
 
 Errors
 ------
@@ -192,15 +194,17 @@ codeword in progress is aborted), the decoder finishes every codeword it
 holds, and STATUS.quiesced rises once the core is idle, within 400 core
 cycles. Clearing quiesce lets the deskew groups wait for the next markers.
 A write that sets quiesce and changes port_mode in one packet is refused
-unless STATUS.quiesced is already 1.
+unless STATUS.quiesced is already 1. After a port_mode write that changes
+between the 4-lane and 2-lane formats, where a locked lane expects its next
+marker is free, and later markers follow the new format.
 
 A rate change is a write of CONTROL with quiesce set, a read of STATUS until
 quiesced is 1, a write of the new port_mode with quiesce still set, a read of
 STATUS until bit 7 shows the new clock, and a write that clears quiesce. The
 core clock may stop for up to three cycles of each source while the mux
 switches. STATUS bit 7 follows within that time and two clk_fab cycles, so a
-STATUS read sent three cycles of each source after the answer to the
-port_mode write already shows the new clock.
+STATUS read sent three cycles of each source after the first word of the
+answer to the port_mode write already shows the new clock.
 
 A rate change resets nothing. The counters keep their values, and if the
 SerDes carries the same stream on at the new lane rate, the lanes keep their

@@ -129,7 +129,8 @@ Uncorrectable codewords
 -----------------------
 
 Every 66b block of an uncorrectable codeword is delivered with sync header
-2'b11, whatever the slot header says.
+2'b11, whatever the slot header says. Its payloads are laid out by the slot
+headers as received.
 
 Datapath
 ========
@@ -250,7 +251,8 @@ A group realigns, that is stops and waits for a new set of markers, when
 - a lane of the group loses lock,
 - a lane of the group overflows (the group stops two cycles after the fill
   shows 127),
-- the decoder reports three uncorrectable codewords of the sub-port in a row,
+- the decoder reports three uncorrectable codewords of the sub-port in a row
+  since the group's start,
 - or the port is quiesced.
 
 A codeword in progress at a realign is completed with zero beats and marked
@@ -405,10 +407,11 @@ The unit drops the parity and the pad slots, skips the marker area of a marker
 codeword, turns each 257-bit slot into four 66b blocks, and descrambles the
 payloads with one descrambler state for each sub-port. The state of a
 sub-port is cleared at the first codeword after each start of its deskew
-group, so the first 58 payload bits after a start are descrambled against
-zeros and differ from the transmitted bits. The unit delivers up to two
-blocks a cycle, which covers the 80 blocks of a codeword in fewer than the 46
-cycles of its correction. Uncorrectable codewords get sync header 2'b11 on
+group, so the first 58 payload bits after a start may differ from the
+transmitted bits, and where the first block is a control block, so may
+payload bits 62 to 65, because its restored type bits enter the descrambler
+state. The unit delivers up to two blocks a cycle, which covers the 80 blocks
+of a codeword in fewer than the 46 cycles of its correction. Uncorrectable codewords get sync header 2'b11 on
 every block. Their payloads are the received bits, uncorrected, passed
 through the descrambler, so its state follows the line.
 
