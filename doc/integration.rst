@@ -296,8 +296,12 @@ clk_b and clk_a. Both clocks must keep running through the switch.
    lock and alignment bits as in bring-up.
 
 The core clock may stop for up to three cycles of each source while the mux
-switches, and no core clock phase is then shorter than half the clk_a
-period. A write of port_mode while STATUS.quiesced is 0 ends in an error and
+switches. At zero delay no core clock phase is then shorter than a phase of
+its source. With the layout's delays the clk_a high phase is shorter than
+half the clk_a period, which misses the specification's 444 ps target: 442.3
+ps at the mux output by STA at SS, 437.0 ps in the timed bench at SS, and
+422.1 ps at the shortest core register (section Duty cycle of the core
+clock). A write of port_mode while STATUS.quiesced is 0 ends in an error and
 changes nothing.
 
 Power and supply

@@ -303,14 +303,14 @@ Known limits
   second entry (307 flops behind their own clock gate) is never filled. The
   RTL was frozen, so the change waited for release 1.1.
 - In rate A the core clock's high phase at the mux output is 442.3 ps at SS
-  (run 18, ``make duty-cycle``), 2.1 ps under half the clk_a period, since
-  the NAND mux rises and falls unequally. The shortest phase at a core
-  register is 422.1 ps at SS, 395.7 ps with the constraints' derates. The
-  specification's 444 ps bound is met in simulation, where it is a bound on
-  switching. The views bound clk_a's high phase at 325.2 ps at SS, so the
-  chip must check by hand that the source's duty-cycle error and jitter, with
-  its own distribution, stay within the 119.2 ps that leaves (265.2 ps for
-  clk_b).
+  (run 18, ``make duty-cycle``), 2.1 ps under half the clk_a period, since the
+  NAND mux rises and falls unequally. The shortest phase at a core register is
+  422.1 ps at SS, 395.7 ps with the constraints' derates. The specification's
+  444 ps target is missed. Only the zero-delay benches hold it, and there
+  every phase is a phase of the ideal source. The views bound clk_a's high
+  phase at 325.2 ps at SS, so the chip must check by hand that the source's
+  duty-cycle error and jitter, with its own distribution, stay within the
+  119.2 ps that leaves (265.2 ps for clk_b).
 - The ring's port budgets (375 ps in, 375 ps out) add up to 83.3 ps more
   than the clk_fab period of 833.3 ps. They compose only through the tile's
   own slack on those paths: the load test of the views reads 449.9 ps of

@@ -546,17 +546,20 @@ Core clock
 
 A glitch-free mux in u_clocks selects clk_a or clk_b. The select comes from
 the CONTROL register, so it changes only while the port is quiesced. Each
-source is gated with an enable registered on that source's falling edge,
-after a two-flop synchronizer of the other side's disable, so one source is
-switched off before the other is switched on. The mux is built from NAND
-gates, so that each clock edge passes one rising and one falling NAND
-transition and the duty cycle stays symmetric. The scan_clk test input is a
-third NAND in the output stage, and test_mode forces both enables off. No
-core clock phase is shorter than half the clk_a period, 444 ps, across a
-switch. The rx and fabric clock roots have test muxes to scan_clk. The mux
-flops stay on clk_a and clk_b in every mode and, with the reset synchronizers,
-stay out of the scan chains. u_clocks is kept as its own module through
-synthesis and layout.
+source is gated with an enable registered on that source's falling edge, after
+a two-flop synchronizer of the other side's disable, so one source is switched
+off before the other is switched on. The mux is built from NAND gates, so that
+each clock edge passes one rising and one falling NAND transition and the duty
+cycle stays nearly symmetric. The scan_clk test input is a third NAND in the output
+stage, and test_mode forces both enables off. At zero delay no core clock
+phase across a switch is shorter than a phase of its source. The
+specification's target of 444 ps, half the clk_a period, is missed in the
+layout, because the NAND gates rise and fall unequally: at SS the clk_a high
+phase is 442.3 ps at the mux output and 422.1 ps at the shortest core register
+(integration notes, section Duty cycle of the core clock). The rx and fabric
+clock roots have test muxes to scan_clk. The mux flops stay on clk_a and clk_b
+in every mode and, with the reset synchronizers, stay out of the scan chains.
+u_clocks is kept as its own module through synthesis and layout.
 
 Clock gating
 ------------
