@@ -550,9 +550,9 @@ source is gated with an enable registered on that source's falling edge, after
 a two-flop synchronizer of the other side's disable, so one source is switched
 off before the other is switched on. The mux is built from NAND gates, so that
 each clock edge passes one rising and one falling NAND transition and the duty
-cycle stays nearly symmetric. The scan_clk test input is a third NAND in the output
-stage, and test_mode forces both enables off. At zero delay no core clock
-phase across a switch is shorter than a phase of its source. The
+cycle stays nearly symmetric. The scan_clk test input is a third NAND in the
+output stage, and test_mode forces both enables off. At zero delay no core
+clock phase across a switch is shorter than a phase of its source. The
 specification's target of 444 ps, half the clk_a period, is missed in the
 layout, because the NAND gates rise and fall unequally: at SS the clk_a high
 phase is 442.3 ps at the mux output and 422.1 ps at the shortest core register

@@ -32,7 +32,9 @@ b_selected         out   mux state, 1 while clk_b is the enabled source (core_cl
 core_rst           out   core domain: rst_core_n or rst_fab_n, held until the
                          mux has settled on the source that select_b asks for
 core_lane_rst[1:0] out   core domain: rst_rxN_n or rst_core_n or rst_fab_n
-rx_rst[1:0]        out   rxN domain: rst_rxN_n or rst_core_n or rst_fab_n
+rx_rst[1:0]        out   rxN domain: rst_rxN_n or rst_core_n or rst_fab_n,
+                         for the write sides of the lane FIFOs
+lane_rst[1:0]      out   rxN domain: rst_rxN_n or rst_fab_n, for u_laneN
 fab_rst            out   fab domain: rst_fab_n
 fab_core_rst       out   fab domain: rst_core_n or rst_fab_n
 ================== ===== ==================================================
@@ -43,7 +45,8 @@ Lane receive (pcs_lane_rx, u_lane0 and u_lane1), rx clock
 ====================== ===== ===============================================
 Signal                 Dir   Meaning
 ====================== ===== ===============================================
-clk, rst               in    rxN_clk, rx_rst[N]
+clk, rst               in    rxN_clk, lane_rst[N]
+fifo_rst               in    rx_rst[N], the reset of the FIFOs' write sides
 rx_data[63:0]          in    port word
 rx_valid               in
 two_lane               in    static, port_mode is 2x50G
@@ -59,7 +62,9 @@ marker_seq[15:0]       out   8 bits a lane, sequence number, held
 ====================== ===== ===============================================
 
 The held fields change only in the cycle in which the toggle flips and stay
-until the next report, at least 85 lane words later.
+until the next report, at least 85 lane words later. A marker word written
+while fifo_rst is asserted is not reported, because the FIFO does not take
+it.
 
 Lane FIFO (pcs_lane_fifo, u_lane_fifo0 to 3)
 ============================================
@@ -117,7 +122,10 @@ idle                 out   no codeword in progress and every group stopped
 ==================== ===== ====================================================
 
 In 1x100G and 1x50G only sub-port 0 is used. A codeword, once started, gets
-all 46 beats, with gaps allowed between them.
+all 46 beats, with gaps allowed between them. The synchronizers of
+marker_toggle and their last stage (toggle_seen) are not cleared by rst or
+lane_rst, because a lane unit keeps its toggle through a core reset, and a
+receiving side cleared alone would see a report that never came.
 
 Syndrome (pcs_syndrome), core clock
 ===================================
@@ -241,7 +249,8 @@ MAC FIFO (pcs_mac_fifo)
 
 wr_clk (core_clk), wr_rst (core_rst), wr_en, wr_data[132:0] as {subport,
 block1, block0}; rd_clk (fab_clk), rd_rst (fab_core_rst); outputs mac_valid,
-mac_block0, mac_block1 and mac_subport from registers at the port.
+mac_block0, mac_block1 and mac_subport from registers at the port. rd_rst
+clears mac_valid and mac_subport in the same edge.
 
 Counters (pcs_counters), core clock
 ===================================
