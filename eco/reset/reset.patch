@@ -198,6 +198,19 @@ index aabff27..53b2311 100644
      end else begin
        stage1 <= async_in;
        sync_out <= stage1;
+diff --git a/scripts/timed_copy.py b/scripts/timed_copy.py
+index 47994aa..bc5d5f1 100644
+--- a/scripts/timed_copy.py
++++ b/scripts/timed_copy.py
+@@ -17,7 +17,7 @@ ASYNC_DATA = re.compile(r"^(\S*[./])?u_\w*sync\w*\.stage1(\[\d+\])?\$")
+ ASYNC_RESET = re.compile(r"^u_clocks/u_\w+_reset\.stage[12]_n\$")
+ SELECT_SYNCHRONIZERS = ["u_clocks/u_sync_a.stage1[1]", "u_clocks/u_sync_b.stage1[1]", "u_clocks/u_sync_core.stage1[2]"]
+ EXPECTED_ASYNC_DATA = 65
+-EXPECTED_ASYNC_RESET = 14
++EXPECTED_ASYNC_RESET = 18
+ PROBES = 64
+ 
+ 
 diff --git a/tb/materon_pcs_tb.sv b/tb/materon_pcs_tb.sv
 index 0850dc1..47e9dca 100644
 --- a/tb/materon_pcs_tb.sv
