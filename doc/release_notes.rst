@@ -7,6 +7,228 @@ run of the ``signoff`` command from a clean clone, with the project's own
 checks of what the command does not measure. A release is named by its
 commit.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout after a second functional ECO,
+which mends two faults of the RTL seen at the ports:
+
+- rst_core_n cleared the lane receive units, so each core reset sent every
+  lane back through SEARCH and CONFIRM and cost one marker period of
+  traffic. The specification (section Resets) clears the lane units with
+  rst_rxN_n and rst_fab_n only.
+- mac_subport loaded the tag of the word that a reset cancelled, and read 1
+  for one clk_fab cycle with mac_valid low (interface description, section
+  Ports).
+
+Release 1.0's RTL, testbench, flow and configuration stay as they are, and so
+do release 1.1's patch and ECO script, which build this ECO's start. The change
+is a patch (``eco/reset/reset.patch``) that make applies to a copy under
+``build/reset/source`` after release 1.1's patch, a script on release 1.1's
+routed database (``eco/reset/eco.tcl``) and a sign-off configuration of its
+own, ``signoff/materon_pcs_reset_eco.toml``: the same locked limits, the
+copy's synthesis as the reference of the equivalence check, and a frozen
+table against release 1.1's final DEF.
+
+The mend
+--------
+
+In the patch,
+
+- u_clocks makes lane_rst[1:0] from rst_rxN_n and rst_fab_n through two new
+  reset synchronizers, and u_lane0 and u_lane1 take it. rx_rst, with
+  rst_core_n, stays on the write sides of the lane FIFOs, so a core reset
+  still clears both sides of every FIFO.
+- A lane takes rx_rst as fifo_rst and reports no marker word written while
+  it is asserted, because the FIFO does not hold that word.
+- The synchronizers of the marker report toggles and toggle_seen are no
+  longer cleared by the core reset (pcs_sync2 takes a mask of the bits that
+  its reset clears), because the lanes keep their toggles through it. A
+  receiver cleared alone would see a false report of a stale marker at the
+  release. The lock synchronizers stay cleared; they rise after the release
+  and cannot show a loss of lock.
+- mac_subport's next state has the read side's reset, as mac_valid's has.
+
+The other output registers and crossings were read for the same fault. The
+ring node's outputs, the MAC and lane FIFO pointers and the counter mirror's
+request and acknowledge are cleared on both sides by the same resets, and
+mac_block0 and mac_block1 are datapath behind mac_valid, which the
+specification leaves without reset.
+
+The top-level testbench's resets run now reads STATUS at least every 6.7 ns
+through a core reset in 1x100G, 2x50G and 1x50G, requires the lock bits to
+stay 1 and each group to start on the first complete marker set after the
+release, and asserts rst_core_n and then rst_fab_n while the MAC port carries
+a word of sub-port 1 with another word of sub-port 1 behind it. Every test
+checks mac_subport against mac_valid in every clk_fab cycle. On release 1.1's
+sources the resets run fails with each fault (seeds 1 to 3), and with the
+patch every run passes.
+
+The ECO
+-------
+
+The script reads ``build/queue/pnr/final.odb`` and finds the cells by the
+names of their registers. In this order it
+
+1. adds the two synchronizers of lane_rst beside those of rx_rst, each with
+   an AND2 of rst_rxN_n and rst_fab_n and an inverter between its stages,
+2. moves every input of rx_rst's buffer tree whose registers all lie in the
+   lane unit to the new reset, through one new buffer and one new inverter
+   for each lane unit, in the polarity that the input had, and leaves the
+   inputs that reach the FIFOs' write sides where they were,
+3. for each of the four marker_low registers, moves every reader of its
+   output outside its own next state to an OR2 with rx_rst, which is the
+   marker report held while the FIFO's write side is in reset,
+4. joins the reset input of the NOR2 ahead of each toggle synchronizer flop
+   and toggle_seen to its data input, which leaves the inverter of the stage
+   before, and renames the eight registers that lost their reset to their
+   synthesized names,
+5. replaces mac_subport's NOR2 by a NOR3 with the MAC FIFO's read-side
+   reset, and sweeps the cells left without loads,
+6. places each new cell in the run of fill cells nearest its loads, checks
+   that no input is left undriven, traces the 16 chains, reroutes every net
+   that lost or gained a pin, fills the rest of each opened run, checks that
+   no cell moved, and times every mode on its own extraction.
+
+It writes the same files as release 1.1's script, and its except list is
+committed as ``eco/reset/frozen_except.toml`` and compared with the written
+one by ``make reset-except``.
+
+======================================== ==========
+Change                                   Cells
+======================================== ==========
+reset synchronizer flops                 4
+their AND2 and inverters                 4
+lane reset buffer and inverter           4
+marker report OR2                        4
+mac_subport NOR3                         1
+added in all                             17
+removed (mac_subport's NOR2)             1
+fill cells replaced                      21 removed, 24 added
+pins reconnected                         78
+registers renamed                        8
+cells moved                              0
+nets rerouted                            55
+======================================== ==========
+
+Run and figures
+---------------
+
+Release 1.2 is built from commit c1fcf85. Run 21 made it from a clean clone
+with its own build folder: ``make -j 4 signoff SIGNOFF_FLAGS=--record``,
+which ran ``signoff run signoff/materon_pcs_reset_eco.toml -j 4 --record``
+and then the own checks (run record Run 21: the whole run of release 1.2).
+Run 21 ended in SIGNOFF OPEN: 27 checks passed, equiv stays open on its
+pending row (section Equivalence), and every own check passed. Release 1.2
+is therefore not signed off.
+
+============================== =================== ===================
+Figure                         Release 1.1, run 20 Release 1.2, run 21
+============================== =================== ===================
+Flops (routed netlist)         13,316              13,320
+Clock gates, flops behind them 12, 2,512           12, 2,512
+Cells, synthesized             91,308              91,374
+Setup rate_a, rate_b, SS       +57.85, +120.0 ps   +57.87, +118.3 ps
+Hold, FF                       +6.97 ps            +7.13 ps
+Power, workload                140.50 mW           140.51 mW
+Static IR drop, worst rail     1.81%               1.81%
+Core clock skew, SS            14.3 ps             14.3 ps
+============================== =================== ===================
+
+Equivalence
+-----------
+
+The sign-off's equiv check leaves 43 of 13,320 registers undecided in run
+21 (41 of ``u_chien.eval_numerator``, 2 of ``u_syndrome.accumulator``), the
+same kind of XOR networks as release 1.1's 46 (section Equivalence of
+release 1.1), 36 of them the same registers. None lies in the logic that the
+ECO changed, and the rtl check proves the routed netlist against the patched
+RTL. The row in ``signoff/pending`` names it a limit of the command
+('tool:'). The own cone proof now takes every register of the two arrays,
+720 in all, from ``eco/reset/cone_registers.txt``, so that it does not hang
+on which of them a run leaves open:
+
+- ``make cone-proof`` proves all 720 next states by their algebraic normal
+  forms in about 20 s;
+- ``make cone-points`` fails if the run's equiv check leaves open any
+  register that the list does not name;
+- ``make cone-proof-cases``: a complemented XOR cell, two exchanged D nets
+  and a list without the first undecided register each fail.
+
+Release 1.1's ``make queue-cone-proof``, ``queue-cone-points`` and
+``queue-cone-proof-cases`` run the same targets on release 1.1's netlists and
+its list of 46.
+
+Open items
+----------
+
+- equiv: 43 of 13,320 registers undecided, on the 'tool:' row, with the own
+  cone proof standing in. Under ``--release`` an open item fails, so release
+  1.2 cannot end in SIGNOFF PASS with the release bars while the command
+  leaves them undecided. The ``--release`` run after run 21 has not been
+  made.
+- Mutants 21 (lane_rst[0] never asserted) and 108 (a start with one
+  codeword outstanding skips seven results) survive the top-level bench in
+  run 21 (section Known limits).
+- The project's own equivalence check of an ECO'd netlist ends without an
+  answer (INCONCLUSIVE), as for release 1.1; a listed miss.
+
+Hand-off files
+--------------
+
+``make handoff`` writes release 1.2's views from the ECO'd layout
+(``build/reset/pnr/final.odb``). Run 21 wrote them in its build folder; the
+MD5 of each begins as shown. The ports are release 1.1's.
+
+================================= ============ =============================
+File                              MD5          Contents
+================================= ============ =============================
+materon_pcs.gds                   86f8ada823df the ECO'd layout, merged
+materon_pcs.lef                   8c7846b052a2 the LEF abstract
+materon_pcs.v                     cb59fb83de45 the ECO'd netlist
+materon_pcs_SS.spef               1f040864c64e parasitics
+materon_pcs_TT.spef               3781e82e2005 parasitics
+materon_pcs_FF.spef               62841e1ca4df parasitics
+materon_pcs_rate_a_SS.lib         b8801bcc7921 timing model, rate A
+materon_pcs_rate_a_TT.lib         30526e4f15a1 timing model, rate A
+materon_pcs_rate_a_FF.lib         e6b3ae4e2eb0 timing model, rate A
+materon_pcs_rate_b_SS.lib         2c281de8671a timing model, rate B
+materon_pcs_rate_b_TT.lib         c356dcd2afeb timing model, rate B
+materon_pcs_rate_b_FF.lib         181dc85ea928 timing model, rate B
+materon_pcs_scan_shift_SS.lib     dbf2ed9ee4d8 timing model, scan shift
+materon_pcs_scan_shift_TT.lib     2f0501bd25db timing model, scan shift
+materon_pcs_scan_shift_FF.lib     355579b4230a timing model, scan shift
+materon_pcs_rate_a.sdc            ae65241efa07 constraints by mode
+materon_pcs_rate_b.sdc            c81f235b211d constraints by mode
+materon_pcs_scan_shift.sdc        c3a290e3353d constraints by mode
+================================= ============ =============================
+
+Known limits
+------------
+
+- A core reset keeps the lanes locked, and a group starts on the first
+  complete marker set whose reports reach the core after its release. A
+  marker that reaches a FIFO between the release of the FIFO's write side and
+  that of the core is in the FIFO but is not taken, so a set that straddles
+  those few cycles is passed over and the group starts on the next one. The
+  bench accepts either set inside a window of -9.6 to +10.2 ns around the
+  release in rate A (-19.3 to +17.6 ns in rate B).
+- After rst_fab_n, MARKER_PERIOD is back at its reset value of 1024. A lane
+  that finds a marker before the new value is written confirms it only 1024
+  spacings later, so the line should carry nothing from rst_fab_n until
+  MARKER_PERIOD is written, as the bench holds it.
+- The mac_block0 and mac_block1 registers have no reset and carry the FIFO's
+  read data while mac_valid is low, as the specification allows for datapath
+  behind a valid.
+- Mutants 15 and 19 survive the top-level bench as in release 1.1, each
+  caught by a unit bench. Mutants 21 and 108 of run 21's draw survive it too:
+  no run checks that rst_rxN_n costs the lanes their lock, and none starts a
+  group with one or three codewords in the decoder before three
+  uncorrectable ones.
+- Release 1.1's and release 1.0's other known limits stay, among them the
+  rate A duty cycle: the 444 ps core clock phase target is missed (442.3 ps
+  at the mux output and 422.1 ps at the shortest core register at SS).
+
 Release 1.1
 ===========
 
