@@ -212,7 +212,7 @@ index 47994aa..bc5d5f1 100644
  
  
 diff --git a/tb/materon_pcs_tb.sv b/tb/materon_pcs_tb.sv
-index 0850dc1..47e9dca 100644
+index 0850dc1..a8b225d 100644
 --- a/tb/materon_pcs_tb.sv
 +++ b/tb/materon_pcs_tb.sv
 @@ -259,6 +259,9 @@ module materon_pcs_tb;
@@ -264,23 +264,56 @@ index 0850dc1..47e9dca 100644
        slip_kind[lane] = 0;
      end
      for (int subport = 0; subport < 2; subport++) begin
-@@ -535,6 +556,7 @@ module materon_pcs_tb;
+@@ -535,6 +556,9 @@ module materon_pcs_tb;
    bit cut_allowed [2] = '{1'b0, 1'b0};
    bit between_codewords [2] = '{1'b0, 1'b0};
    int starts [2] = '{0, 0};
 +  int start_codeword [2] = '{-1, -1};
++  real done_time [2] = '{0.0, 0.0};
++  real done_before_start [2] = '{0.0, 0.0};
    int delivered [2] = '{0, 0};
    int aborted [2] = '{0, 0};
    int unmatched [2] = '{0, 0};
-@@ -673,6 +695,7 @@ module materon_pcs_tb;
+@@ -673,6 +697,8 @@ module materon_pcs_tb;
          trial.codeword_blocks(records[subport][index], expected);
          if (pair_matches(expected, 0, first, second)) begin
            starts[subport] = starts[subport] + 1;
 +          start_codeword[subport] = index;
++          done_before_start[subport] = done_time[subport];
            if (unmatched[subport] > 1) begin
              fail($sformatf("sub-port %0d delivered %0d words that matched nothing", subport, unmatched[subport]));
            end
-@@ -832,6 +855,7 @@ module materon_pcs_tb;
+@@ -802,7 +828,20 @@ module materon_pcs_tb;
+         first_word(subport, first, second);
+         return;
+       end
+-      if (sb_loose[subport]) begin
++
++      // an uncorrectable codeword cut by a realign matches up to the cut and carries zero beats after it
++      if (window[subport] && !sb_loose[subport] && records[subport][sb_codeword[subport]].uncorrectable &&
++          first[1:0] == 2'b11 && second[1:0] == 2'b11) begin
++        aborted[subport] = aborted[subport] + 1;
++        note($sformatf("sub-port %0d codeword %0d aborted at blocks %0d, %0d", subport, sb_codeword[subport],
++                       sb_position[subport], sb_position[subport] + 1));
++        if (between_codewords[subport]) begin
++          fail($sformatf("sub-port %0d aborts codeword %0d, but had no codeword in progress at the realign",
++                         subport, sb_codeword[subport]));
++        end
++        sb_loose[subport] = 1'b1;
++        sb_after_abort[subport] = 1'b1;
++      end else if (sb_loose[subport]) begin
+         fail($sformatf("sub-port %0d aborted codeword %0d carries sync headers %b %b", subport,
+                        sb_codeword[subport], first[1:0], second[1:0]));
+       end else begin
+@@ -822,6 +861,7 @@ module materon_pcs_tb;
+                        choose(sb_loose[subport], " as uncorrectable", "")));
+       end
+       delivered[subport] = delivered[subport] + 1;
++      done_time[subport] = $realtime;
+       if (subport == 0) begin
+         completion_time.push_back($realtime);
+       end
+@@ -832,6 +872,7 @@ module materon_pcs_tb;
    // was registered before it, so the reset cuts the stream one edge later
    bit core_low_before = 1'b1;
    bit core_low_seen = 1'b0;
@@ -288,7 +321,7 @@ index 0850dc1..47e9dca 100644
  
    always @(negedge rst_core_n or negedge rst_fab_n) begin
      core_low_seen = 1'b1;
-@@ -844,6 +868,16 @@ module materon_pcs_tb;
+@@ -844,6 +885,16 @@ module materon_pcs_tb;
      if (mac_checking && core_low_before) begin
        reset_cut();
      end
@@ -305,7 +338,7 @@ index 0850dc1..47e9dca 100644
      if (mac_checking) begin
        if (core_low && core_low_before && mac_valid !== 1'b0) begin
          fail("mac_valid is not low in reset");
-@@ -1553,9 +1587,12 @@ module materon_pcs_tb;
+@@ -1553,9 +1604,12 @@ module materon_pcs_tb;
    endtask
  
    // resets
@@ -318,7 +351,82 @@ index 0850dc1..47e9dca 100644
      if (rx0) begin
        rst_rx0_n = 1'b0;
      end
-@@ -1873,33 +1910,183 @@ module materon_pcs_tb;
+@@ -1760,9 +1814,14 @@ module materon_pcs_tb;
+     check_counters("rate_b");
+   endtask
+ 
++  // the decoder reports a codeword at most this many core cycles before its last word leaves the MAC
++  // port (11 in the runs)
++  localparam int RESULT_TO_PORT_CYCLES = 24;
++
+   task automatic run_uncorrectable();
+     int skew [4];
+     error_plan_t pattern [$];
++    bit backlog_seen;
+     error_percent = 30;
+     invalid_slot_percent = 4;
+     small_skew(skew);
+@@ -1783,6 +1842,59 @@ module materon_pcs_tb;
+     plans[0].push_back(ERRORS_QUOTIENT);
+     plans[0].push_back(ERRORS_HEAVY);
+     wait_started(1, 3000.0, 4);
++
++    // a start right after a realign, with uncorrectable codewords from before it still in the decoder. Only
++    // results since the start count, so the two uncorrectable codewords after it must not realign the group.
++    // The run is tried at each phase of the marker period until the codeword delivered ahead of the start
++    // provably had no result when the start's marker set arrived.
++    backlog_seen = 1'b0;
++    for (int phase = 0; phase < 4 && !backlog_seen; phase++) begin
++      int third;
++      int expected_start;
++      real latest;
++      real margin;
++      while ((transmitter[0].count + transmitter[0].marker_phase + 2) % 4 != phase) begin
++        fab_cycles(8);
++      end
++      third = transmitter[0].count + 2;
++      expected_start = third + 4 - phase;
++      open_windows(1);
++      plans[0].delete();
++      for (int index = transmitter[0].count; index <= expected_start + 1; index++) begin
++        plans[0].push_back(ERRORS_HEAVY);
++      end
++      plans[0].push_back(ERRORS_NONE);
++      wait_started(1, 3000.0, 0);
++      if (starts[0] == window_starts[0]) begin
++        break;
++      end
++      wait_codewords(0, 8, 3000.0);
++
++      latest = -1.0;
++      for (int lane = 0; lane < line_lanes && expected_start < records[0].size(); lane++) begin
++        real moment;
++        moment = marker_arrival(0, expected_start, lane);
++        latest = moment > latest ? moment : latest;
++      end
++      margin = done_before_start[0] - latest;
++      note($sformatf("uncorrectable codewords %0d to %0d, start at codeword %0d, the codeword ahead of it done %0.3f ns after its markers",
++                     third - 2, expected_start + 1, start_codeword[0], margin));
++
++      // a group starts within 4 rx and 6 core cycles of its last marker word
++      backlog_seen = start_codeword[0] == expected_start && latest > 0.0 &&
++                     margin > 4.0 * period_rx[0] + (6 + RESULT_TO_PORT_CYCLES) * period_a;
++    end
++    checks = checks + 1;
++    if (!backlog_seen) begin
++      fail("no start of sub-port 0 came with codewords still in the decoder");
++    end
++
++    // and the third one since that start does
++    open_windows(1);
++    plans[0].push_back(ERRORS_HEAVY);
++    plans[0].push_back(ERRORS_HEAVY);
++    plans[0].push_back(ERRORS_HEAVY);
++    wait_started(1, 3000.0, 4);
+     drain();
+     check_counters("uncorrectable");
+   endtask
+@@ -1873,33 +1985,227 @@ module materon_pcs_tb;
      check_counters("slip");
    endtask
  
@@ -406,9 +514,15 @@ index 0850dc1..47e9dca 100644
      end
    endtask
  
-+  // lock bits through a core reset, which leaves the lane units alone (specification, section Resets)
++  // lock bits through a reset of the core alone, which leaves the lane units alone, and through a reset
++  // of one SerDes lane, which clears only its own two lanes (specification, section Resets)
++  localparam real LOCK_CLEARED_NS = 40.0;
++
 +  bit lock_polling = 1'b0;
++  bit [3:0] lock_cleared = 4'h0;
++  string lock_reset_name = "";
 +  real lock_read_times [$];
++  bit [3:0] lock_read_bits [$];
 +  int lock_drops = 0;
 +
 +  task automatic poll_lock();
@@ -416,12 +530,13 @@ index 0850dc1..47e9dca 100644
 +      bit [31:0] status;
 +      read_status(status);
 +      lock_read_times.push_back($realtime);
++      lock_read_bits.push_back(status[3:0]);
 +      checks = checks + 1;
-+      if (status[3:0] != 4'hF) begin
++      if ((status[3:0] | lock_cleared) != 4'hF) begin
 +        lock_drops = lock_drops + 1;
 +        if (lock_drops == 1) begin
-+          fail($sformatf("STATUS %03h shows a lane unlocked by rst_core_n alone, asserted at %0.3f ns, which must keep every lane locked",
-+                         status, reset_asserted));
++          fail($sformatf("STATUS %03h shows a lane unlocked by %s alone, asserted at %0.3f ns, which must keep lanes %b locked",
++                         status, lock_reset_name, reset_asserted, ~lock_cleared));
 +        end
 +      end
 +    end
@@ -437,14 +552,51 @@ index 0850dc1..47e9dca 100644
 +    end
 +    checks = checks + 1;
 +    if (lock_read_times.size() == 0 || lock_read_times[0] > reset_asserted) begin
-+      fail("no STATUS read ahead of the core reset");
++      fail($sformatf("no STATUS read ahead of %s", lock_reset_name));
 +      return;
 +    end
 +    if (widest > 30.0) begin
-+      fail($sformatf("STATUS reads up to %0.1f ns apart across the core reset, more than 30 ns", widest));
++      fail($sformatf("STATUS reads up to %0.1f ns apart across %s, more than 30 ns", widest, lock_reset_name));
 +    end
 +    note($sformatf("%0d STATUS reads from %0.3f to %0.3f ns, at most %0.1f ns apart, %0d with a lane unlocked",
 +                   lock_read_times.size(), lock_read_times[0], lock_read_times[$], widest, lock_drops));
++
++    // a cleared lane searches again, and needs two markers to lock
++    for (int lane = 0; lane < 4; lane++) begin
++      if (lock_cleared[lane]) begin
++        real unlocked_first;
++        real unlocked_last;
++        unlocked_first = -1.0;
++        unlocked_last = -1.0;
++        foreach (lock_read_times[n]) begin
++          if (lock_read_times[n] > reset_asserted && !lock_read_bits[n][lane]) begin
++            if (unlocked_first < 0.0) begin
++              unlocked_first = lock_read_times[n];
++            end
++            unlocked_last = lock_read_times[n];
++          end
++        end
++        checks = checks + 1;
++        if (unlocked_first < 0.0) begin
++          fail($sformatf("lane %0d stayed locked through %s, asserted at %0.3f ns, which must clear it",
++                         lane, lock_reset_name, reset_asserted));
++        end else begin
++          note($sformatf("lane %0d unlocked in the reads from %0.3f to %0.3f ns after %s", lane, unlocked_first,
++                         unlocked_last, lock_reset_name));
++          if (unlocked_first > released + LOCK_CLEARED_NS) begin
++            fail($sformatf("lane %0d first read unlocked at %0.3f ns, more than %0.0f ns after %s was released",
++                           lane, unlocked_first, LOCK_CLEARED_NS, lock_reset_name));
++          end
++          if (unlocked_last - unlocked_first < marker_spacing() - 2.0 * widest - 10.0) begin
++            fail($sformatf("lane %0d read unlocked for only %0.1f ns after %s, less than one marker spacing of %0.1f ns",
++                           lane, unlocked_last - unlocked_first, lock_reset_name, marker_spacing()));
++          end
++        end
++        if (lock_read_bits.size() == 0 || !lock_read_bits[$][lane]) begin
++          fail($sformatf("lane %0d not locked again after %s", lane, lock_reset_name));
++        end
++      end
++    end
 +  endfunction
 +
 +  // a marker that reaches the rx port close to the release may or may not be used. It reaches its FIFO a
@@ -519,13 +671,15 @@ index 0850dc1..47e9dca 100644
    task automatic ring_read_across_reset(bit counter_ok_or_error, bit dropped_ok);
      int tag;
      bit [1:0] result;
-@@ -1922,35 +2109,127 @@ module materon_pcs_tb;
+@@ -1922,35 +2228,134 @@ module materon_pcs_tb;
      bit [1:0] result;
      bit [31:0] value;
      bit answered;
 +    bit core_alone;
++    bit lane_alone;
 +    real released;
 +    core_alone = core && !fab && !rx0 && !rx1;
++    lane_alone = (rx0 || rx1) && !core && !fab;
      open_windows(mask, core || fab);
      if (core || fab) begin
 -      wait_after_marker();
@@ -534,9 +688,12 @@ index 0850dc1..47e9dca 100644
  
 -    // a counter read in flight when the reset comes, and an access in the first cycle after it
 +    // a counter read in flight when the reset comes, and an access in the first cycle after it. The lock
-+    // bits are read throughout a reset of the core alone.
-+    lock_polling = core_alone;
++    // bits are read throughout a reset of the core alone or of the SerDes lanes alone.
++    lock_polling = core_alone || lane_alone;
++    lock_cleared = {rx1, rx1, rx0, rx0};
++    lock_reset_name = core_alone ? "rst_core_n" : rx0 && rx1 ? "rst_rx0_n and rst_rx1_n" : rx0 ? "rst_rx0_n" : "rst_rx1_n";
 +    lock_read_times.delete();
++    lock_read_bits.delete();
 +    lock_drops = 0;
      fork
 -      ring_read_across_reset(core || fab, fab);
@@ -577,8 +734,10 @@ index 0850dc1..47e9dca 100644
      join
 -    ring_wait_answer(tag, result, value, answered);
 +
-+    if (core_alone) begin
++    if (core_alone || lane_alone) begin
 +      check_lock_reads(released);
++    end
++    if (core_alone) begin
 +      for (int subport = 0; subport < 2; subport++) begin
 +        if (mask[subport]) begin
 +          check_first_set(subport, released);
@@ -666,7 +825,7 @@ index 0850dc1..47e9dca 100644
    endtask
  
    task automatic run_resets();
-@@ -1978,6 +2257,24 @@ module materon_pcs_tb;
+@@ -1978,6 +2383,24 @@ module materon_pcs_tb;
      reset_in_traffic(1'b0, 1'b1, 1'b0, 1'b0, 2, MODE_2X50G);
      wait_codewords(0, 4, 2000.0);
      reset_in_traffic(1'b1, 1'b0, 1'b0, 1'b0, 1, MODE_2X50G);
