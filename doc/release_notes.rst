@@ -114,13 +114,17 @@ nets rerouted                            55
 Run and figures
 ---------------
 
-Release 1.2 is built from commit c1fcf85. Run 21 made it from a clean clone
-with its own build folder: ``make -j 4 signoff SIGNOFF_FLAGS=--record``,
-which ran ``signoff run signoff/materon_pcs_reset_eco.toml -j 4 --record``
-and then the own checks (run record Run 21: the whole run of release 1.2).
-Run 21 ended in SIGNOFF OPEN: 27 checks passed, equiv stays open on its
-pending row (section Equivalence), and every own check passed. Release 1.2
-is therefore not signed off.
+Release 1.2 is built from commit b03f208. Run 21 made its layout from a
+clean clone of c1fcf85 with ``make -j 4 signoff SIGNOFF_FLAGS=--record``
+(run record Run 21: the whole run of release 1.2), and ended in SIGNOFF OPEN:
+27 checks passed, equiv stays open on its pending row (section Equivalence),
+and every own check passed. b03f208 adds tests to the top-level bench of
+the reset patch and changes nothing else. Run 22 made it from a clean clone
+with ``make -j 4 signoff``, whose record check compared its figures with run
+21's (run record Run 22: release 1.2's whole run with the new tests): the
+same synthesis, final DEF (MD5 a6494ab2d4b1) and views, SIGNOFF OPEN with 28
+checks passed, record among them, and every own check passed. Release 1.2 is
+therefore not signed off.
 
 ============================== =================== ===================
 Figure                         Release 1.1, run 20 Release 1.2, run 21
@@ -167,9 +171,8 @@ Open items
   1.2 cannot end in SIGNOFF PASS with the release bars while the command
   leaves them undecided. The ``--release`` run after run 21 has not been
   made.
-- Mutants 21 (lane_rst[0] never asserted) and 108 (a start with one
-  codeword outstanding skips seven results) survive the top-level bench in
-  run 21 (section Known limits).
+- Mutant 108 of the draw survives the top-level bench in runs 21 and 22
+  (section Known limits).
 - The project's own equivalence check of an ECO'd netlist ends without an
   answer (INCONCLUSIVE), as for release 1.1; a listed miss.
 
@@ -221,10 +224,14 @@ Known limits
   read data while mac_valid is low, as the specification allows for datapath
   behind a valid.
 - Mutants 15 and 19 survive the top-level bench as in release 1.1, each
-  caught by a unit bench. Mutants 21 and 108 of run 21's draw survive it too:
-  no run checks that rst_rxN_n costs the lanes their lock, and none starts a
-  group with one or three codewords in the decoder before three
-  uncorrectable ones.
+  caught by a unit bench. Of the draw's two new survivors, mutant 21 changes
+  the lane's align offset for one cycle at a lane reset's first edge, in
+  which the lane writes and reports nothing, so no port shows it (by
+  reasoning; the sign-off's proof did not decide it). Mutant 108 lets group
+  1 skip seven decoder results instead of one after a start; the resets and
+  uncorrectable runs now test the lock loss of a lane reset and the skipped
+  results after a start of group 0, but no run restarts group 1 with
+  codewords in the decoder (run record Run 22).
 - Release 1.1's and release 1.0's other known limits stay, among them the
   rate A duty cycle: the 444 ps core clock phase target is missed (442.3 ps
   at the mux output and 422.1 ps at the shortest core register at SS).

@@ -178,7 +178,7 @@ Not checked
   the open equiv item while that row stands.
 - equiv for the 43 registers: by the own cone proof only, which pairs the
   cones' leaves by name.
-- Mutants 21 and 108 survive the top-level bench; their better tests are not
-  in this run.
+- Mutants 21 and 108 survive the top-level bench; the tests written for them
+  after this run are judged in run 22 (run record Run 22).
 - lock: not applicable in the run, since the clean clone has no reference
   lock beside it.

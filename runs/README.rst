@@ -30,6 +30,7 @@ Run Stage reached          WNS rate_a TNS rate_a WNS rate_b Hold       Overflow 
 19  ECO, sign-off in parts +57.9 ps   0          +120.0 ps  +7.0 ps    none     0     15,208
 20  ECO, whole run, record +57.9 ps   0          +120.0 ps  +7.0 ps    none     0     15,208
 21  ECO 2, whole, record   +57.9 ps   0          +118.3 ps  +7.1 ps    none     0     15,210
+22  ECO 2, whole, tests    +57.9 ps   0          +118.3 ps  +7.1 ps    none     0     15,210
 === ====================== ========== ========== ========== ========== ======== ===== ============
 
 Runs 9 and 11 give the global-route estimate of the flow, run 10 the sign-off's
@@ -57,3 +58,4 @@ Records
 - 015_queue_eco.rst (run 19, the syndrome-queue ECO of release 1.1, judged in parts)
 - 016_release_1_1.rst (run 20, the whole run of release 1.1 with --record)
 - 017_release_1_2.rst (run 21, the whole run of release 1.2, after the lane-reset ECO, with --record)
+- 018_release_1_2_bench.rst (run 22, release 1.2's whole run with the tests for run 21's survivors)
